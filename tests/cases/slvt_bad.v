@@ -1,0 +1,8 @@
+// One LVT and one SLVT inverter, so the SLVT check must fail on this netlist
+module slvt_bad (a, y);
+  input a;
+  output y;
+  wire n1;
+  INVx1_ASAP7_75t_L u_first (.A(a), .Y(n1));
+  INVx1_ASAP7_75t_SL u_second (.A(n1), .Y(y));
+endmodule
