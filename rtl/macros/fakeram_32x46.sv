@@ -1,0 +1,24 @@
+// Behavioural model of the fakeram_32x46 SRAM macro
+
+module fakeram_32x46 (
+  input  logic clk,
+  input  logic ce_in,
+  input  logic we_in,
+  input  logic [4:0] addr_in,
+  input  logic [45:0] wd_in,
+  output logic [45:0] rd_out
+);
+
+  logic [45:0] memory [32];
+
+  // An enabled cycle reads the old word, also when it writes
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
