@@ -1,4 +1,4 @@
-// Subiaco-RP shared constants and types
+// Subiaco-RP constants and types
 
 package rp_pkg;
 
