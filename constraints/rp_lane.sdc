@@ -73,3 +73,10 @@ set_input_delay {*}$outside -max $boundary $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max $boundary $outputs
 set_output_delay {*}$outside -min 0 $outputs
+
+# Flow mode only: scan_en switches only in shift mode, where sign-off times it at the shift
+# period. The flow keeps its hold check, so shift paths get hold repair, but setup from scan_en
+# would chase a functional-period budget that no mode has.
+if {$mode eq "flow"} {
+    set_false_path -setup -from [get_ports scan_en]
+}

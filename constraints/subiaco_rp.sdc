@@ -91,6 +91,13 @@ set_input_delay {*}$core_outside -min 0 $scan_inputs
 set_output_delay {*}$core_outside -max $scan_budget $scan_outputs
 set_output_delay {*}$core_outside -min 0 $scan_outputs
 
+# Flow mode only: scan_en switches only in shift mode, where sign-off times it at the shift
+# period. The flow keeps its hold check, so shift paths get hold repair, but setup from scan_en
+# would chase a functional-period budget that no mode has.
+if {$mode eq "flow"} {
+    set_false_path -setup -from [get_ports scan_en]
+}
+
 # Resets
 # rst_n and axi_rst_n assert asynchronously and go only to two-flop synchronizers in their own
 # domain. The input delay of 0 only names that domain.

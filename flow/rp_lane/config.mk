@@ -1,0 +1,26 @@
+# Lane (rp_lane): floorplan and placement
+
+export DESIGN_NAME = rp_lane
+export DESIGN_NICKNAME = rp_lane
+include $(ROOT)/flow/common.mk
+
+# Inputs
+export SYNTH_NETLIST_FILES ?= $(ROOT)/build/rp_lane/synth/synth.v
+export SDC_FILE ?= $(ROOT)/build/rp_lane/synth/synth.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_MACRO_LEFS)
+export ADDITIONAL_LIBS = $(PLATFORM_MACRO_LIBS)
+
+# Floorplan: outline from the scan netlist at the starting utilization
+include $(ROOT)/build/rp_lane/outline.mk
+export FOOTPRINT_TCL = $(FLOW_DIR)/rp_lane/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/rp_lane/macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(FLOW_DIR)/rp_lane/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_enable_tree.tcl

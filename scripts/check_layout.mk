@@ -1,0 +1,48 @@
+# Layout checks of each placed level, and their runs on bad copies
+
+LAYOUT_CHECK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+LAYOUT_CHECKS = $(LAYOUT_CHECK_ROOT)/scripts
+LAYOUT_BUILD = $(LAYOUT_CHECK_ROOT)/build
+
+.PHONY: check-layout check-layout-rp_lane check-layout-subiaco_rp check-layout-bad
+check-layout: check-layout-rp_lane check-layout-subiaco_rp
+
+check-layout-rp_lane:
+	python3 $(LAYOUT_CHECKS)/check_utilization.py rp_lane floorplan $(LAYOUT_BUILD)/rp_lane/floorplan.def
+	python3 $(LAYOUT_CHECKS)/check_utilization.py rp_lane placed $(LAYOUT_BUILD)/rp_lane/placed.def
+	python3 $(LAYOUT_CHECKS)/check_pins.py rp_lane $(LAYOUT_BUILD)/rp_lane/placed.def
+	python3 $(LAYOUT_CHECKS)/check_keepouts.py rp_lane $(LAYOUT_BUILD)/rp_lane/placed.def
+	python3 $(LAYOUT_CHECKS)/check_macros.py rp_lane $(LAYOUT_BUILD)/rp_lane/placed.def
+	python3 $(LAYOUT_CHECKS)/check_layers.py rp_lane $(LAYOUT_BUILD)/rp_lane/placed.def
+	python3 $(LAYOUT_CHECKS)/check_scan.py rp_lane $(LAYOUT_BUILD)/rp_lane/placed.def
+
+check-layout-subiaco_rp:
+	python3 $(LAYOUT_CHECKS)/check_utilization.py subiaco_rp placed $(LAYOUT_BUILD)/subiaco_rp/placed.def
+	python3 $(LAYOUT_CHECKS)/check_pins.py subiaco_rp $(LAYOUT_BUILD)/subiaco_rp/placed.def
+	python3 $(LAYOUT_CHECKS)/check_channels.py $(LAYOUT_BUILD)/subiaco_rp/placed.def
+	python3 $(LAYOUT_CHECKS)/check_keepouts.py subiaco_rp $(LAYOUT_BUILD)/subiaco_rp/placed.def
+	python3 $(LAYOUT_CHECKS)/check_macros.py subiaco_rp $(LAYOUT_BUILD)/subiaco_rp/placed.def
+	python3 $(LAYOUT_CHECKS)/check_layers.py subiaco_rp $(LAYOUT_BUILD)/subiaco_rp/placed.def
+	python3 $(LAYOUT_CHECKS)/check_scan.py subiaco_rp $(LAYOUT_BUILD)/subiaco_rp/placed.def
+
+# Each check must fail on its bad copy, and on a layout that is missing. The target passes only
+# if every one of them failed.
+LAYOUT_BAD = $(LAYOUT_BUILD)/layout_bad
+layout_expect_fail = if $(1) > $(LAYOUT_BAD)/last.log 2>&1; then \
+	echo "check passed a bad input: $(1)"; cat $(LAYOUT_BAD)/last.log; exit 1; \
+	else echo "failed as it must: $$(tail -1 $(LAYOUT_BAD)/last.log)"; fi
+
+check-layout-bad:
+	rm -rf $(LAYOUT_BAD)
+	python3 $(LAYOUT_CHECKS)/make_bad_layouts.py $(LAYOUT_BUILD)/rp_lane/placed.def \
+		$(LAYOUT_BUILD)/rp_lane/floorplan.def $(LAYOUT_BUILD)/subiaco_rp/placed.def $(LAYOUT_BAD)
+	@$(call layout_expect_fail,python3 $(LAYOUT_CHECKS)/check_utilization.py rp_lane floorplan $(LAYOUT_BAD)/rp_lane_utilization.def)
+	@$(call layout_expect_fail,python3 $(LAYOUT_CHECKS)/check_pins.py rp_lane $(LAYOUT_BAD)/rp_lane_pins.def)
+	@$(call layout_expect_fail,python3 $(LAYOUT_CHECKS)/check_pins.py subiaco_rp $(LAYOUT_BAD)/subiaco_rp_pins.def)
+	@$(call layout_expect_fail,python3 $(LAYOUT_CHECKS)/check_channels.py $(LAYOUT_BAD)/subiaco_rp_channels.def)
+	@$(call layout_expect_fail,python3 $(LAYOUT_CHECKS)/check_keepouts.py rp_lane $(LAYOUT_BAD)/rp_lane_keepouts.def)
+	@$(call layout_expect_fail,python3 $(LAYOUT_CHECKS)/check_macros.py rp_lane $(LAYOUT_BAD)/rp_lane_macros.def)
+	@$(call layout_expect_fail,python3 $(LAYOUT_CHECKS)/check_layers.py rp_lane $(LAYOUT_BAD)/rp_lane_layers.def)
+	@$(call layout_expect_fail,python3 $(LAYOUT_CHECKS)/check_scan.py rp_lane $(LAYOUT_BAD)/rp_lane_scan.def)
+	@$(call layout_expect_fail,python3 $(LAYOUT_CHECKS)/check_scan.py rp_lane $(LAYOUT_BAD)/missing.def)
+	@echo "every layout check failed on its bad input"
