@@ -214,80 +214,220 @@ module rp_rebalancer
     end
   end
 
-  // Adder tree, one level per cycle
-  logic [3:0][1:0][32:0] sum_a;
-  logic [1:0][1:0][33:0] sum_b;
-  logic [1:0][34:0]      merged;
-  logic [2:0]            tree_valid;
-  logic [2:0]            tree_pass2;
-  logic [2:0]            tree_last;
+  // Carry-save tree
+  // The eight counts of each half are compressed to a sum and a carry word in one cycle, and the
+  // carry-propagate adds are split at bit 18 over the next two cycles to keep carry chains short.
+  localparam int LowBits = 18;
+
+  function automatic logic [1:0][35:0] compress(input logic [35:0] a, input logic [35:0] b,
+                                                input logic [35:0] c);
+    logic [35:0] sum;
+    logic [35:0] carry;
+    sum   = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
+
+  logic [1:0][35:0] tree_sum;
+  logic [1:0][35:0] tree_carry;
+  logic [1:0]       tree_zero;
+  logic [1:0]       tree_valid;
+  logic [1:0]       tree_pass2;
+  logic [1:0]       tree_last;
+
+  logic [1:0][TreeLanes-1:0][35:0] operand;
+  logic [1:0][1:0][35:0] level_a;
+  logic [1:0][1:0][35:0] level_b;
+  logic [1:0][1:0][35:0] level_c;
+  logic [1:0][1:0][35:0] level_d;
+  logic [1:0][1:0][35:0] level_e;
+  logic [1:0][1:0][35:0] level_f;
+  logic [1:0]            count_zero;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      count_zero[h] = 1'b1;
+      for (int j = 0; j < TreeLanes; j++) begin
+        operand[h][j] = 36'(captured[j][h]);
+        if (captured[j][h] != 32'd0) begin
+          count_zero[h] = 1'b0;
+        end
+      end
+      level_a[h] = compress(operand[h][0], operand[h][1], operand[h][2]);
+      level_b[h] = compress(operand[h][3], operand[h][4], operand[h][5]);
+      level_c[h] = compress(level_a[h][0], level_a[h][1], level_b[h][0]);
+      level_d[h] = compress(level_b[h][1], operand[h][6], operand[h][7]);
+      level_e[h] = compress(level_c[h][0], level_c[h][1], level_d[h][0]);
+      level_f[h] = compress(level_e[h][0], level_e[h][1], level_d[h][1]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int h = 0; h < 2; h++) begin
-      for (int i = 0; i < 4; i++) begin
-        sum_a[i][h] <= {1'b0, captured[2*i][h]} + {1'b0, captured[2*i+1][h]};
-      end
-      for (int i = 0; i < 2; i++) begin
-        sum_b[i][h] <= {1'b0, sum_a[2*i][h]} + {1'b0, sum_a[2*i+1][h]};
-      end
-      merged[h] <= {1'b0, sum_b[0][h]} + {1'b0, sum_b[1][h]};
+      tree_sum[h]   <= level_f[h][0];
+      tree_carry[h] <= level_f[h][1];
     end
+    tree_zero <= count_zero;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tree_valid <= '0;
     end else begin
-      tree_valid <= {tree_valid[1:0], tag_valid[ReturnDelay]};
+      tree_valid <= {tree_valid[0], tag_valid[ReturnDelay]};
     end
-    tree_pass2 <= {tree_pass2[1:0], tag_pass2[ReturnDelay]};
-    tree_last  <= {tree_last[1:0], tag_last[ReturnDelay]};
+    tree_pass2 <= {tree_pass2[0], tag_pass2[ReturnDelay]};
+    tree_last  <= {tree_last[0], tag_last[ReturnDelay]};
   end
 
-  // Pair sums: pass 1 total, pass 2 FIFO entries
+  // Low halves: the even leaf alone, and both leaves through one more 4:2 step
+  logic [1:0][35:0]      both;
+  logic [LowBits:0]      even_low;
+  logic [LowBits:0]      both_low;
+  logic [35-LowBits:0]   even_sum_high;
+  logic [35-LowBits:0]   even_carry_high;
+  logic [35-LowBits:0]   both_sum_high;
+  logic [35-LowBits:0]   both_carry_high;
+  logic [1:0]            low_zero;
+
+  logic [1:0][35:0]      partial;
+
+  assign partial = compress(tree_sum[0], tree_carry[0], tree_sum[1]);
+  assign both    = compress(partial[0], partial[1], tree_carry[1]);
+
+  always_ff @(posedge clk) begin
+    even_low        <= (LowBits+1)'(tree_sum[0][LowBits-1:0]) + (LowBits+1)'(tree_carry[0][LowBits-1:0]);
+    both_low        <= (LowBits+1)'(both[0][LowBits-1:0]) + (LowBits+1)'(both[1][LowBits-1:0]);
+    even_sum_high   <= tree_sum[0][35:LowBits];
+    even_carry_high <= tree_carry[0][35:LowBits];
+    both_sum_high   <= both[0][35:LowBits];
+    both_carry_high <= both[1][35:LowBits];
+    low_zero        <= tree_zero;
+  end
+
+  // Pair sums: high halves with the carry of the low halves
   logic [35:0] pair_sum;
   logic [34:0] pair_even;
   logic [1:0]  pair_zero;
   logic        pair_valid;
   logic        pair_pass2;
   logic        pair_last;
-  logic [43:0] total;
-  logic        total_zero;
+  logic [35-LowBits:0] even_high;
+  logic [35-LowBits:0] both_high;
+
+  assign even_high = even_sum_high + even_carry_high + (36-LowBits)'(even_low[LowBits]);
+  assign both_high = both_sum_high + both_carry_high + (36-LowBits)'(both_low[LowBits]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pair_valid  <= 1'b0;
+      pair_valid <= 1'b0;
+    end else begin
+      pair_valid <= tree_valid[1];
+    end
+    pair_pass2 <= tree_pass2[1];
+    pair_last  <= tree_last[1];
+    pair_sum   <= {both_high, both_low[LowBits-1:0]};
+    pair_even  <= 35'({even_high, even_low[LowBits-1:0]});
+    pair_zero  <= low_zero;
+  end
+
+  // Running sum: the total T in pass 1, the prefixes of each leaf pair in pass 2
+  // The 44-bit sum is split at bit 22; the upper half adds the lower half's carry a cycle later.
+  localparam int RunLowBits = 22;
+
+  logic [RunLowBits-1:0]    run_low;
+  logic [43:RunLowBits]     run_high;
+  logic                     run_valid;
+  logic                     run_pass2;
+  logic                     run_last;
+  logic [1:0]               run_zero;
+  logic [RunLowBits-1:0]    run_p0_low;
+  logic [RunLowBits:0]      run_p1_low;
+  logic [RunLowBits:0]      run_p2_low;
+  logic [43:RunLowBits]     run_even_high;
+  logic [43:RunLowBits]     run_pair_high;
+  logic                     run_clear;
+  logic [43:RunLowBits]     p1_high;
+  logic [43:RunLowBits]     p2_high;
+  logic [43:0]              total;
+  logic                     total_zero;
+
+  assign run_clear = (state == StateWait) | ((state == StateTotal) & total_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_valid <= 1'b0;
+      run_low   <= '0;
+    end else begin
+      run_valid <= pair_valid;
+      if (run_clear) begin
+        run_low <= '0;
+      end else if (pair_valid) begin
+        run_low <= run_low + pair_sum[RunLowBits-1:0];
+      end
+    end
+    run_pass2     <= pair_pass2;
+    run_last      <= pair_last;
+    run_zero      <= pair_zero;
+    run_p0_low    <= run_low;
+    run_p1_low    <= (RunLowBits+1)'(run_low) + (RunLowBits+1)'(pair_even[RunLowBits-1:0]);
+    run_p2_low    <= (RunLowBits+1)'(run_low) + (RunLowBits+1)'(pair_sum[RunLowBits-1:0]);
+    run_even_high <= (44-RunLowBits)'(pair_even[34:RunLowBits]);
+    run_pair_high <= (44-RunLowBits)'(pair_sum[35:RunLowBits]);
+  end
+
+  assign p1_high = run_high + run_even_high + (44-RunLowBits)'(run_p1_low[RunLowBits]);
+  assign p2_high = run_high + run_pair_high + (44-RunLowBits)'(run_p2_low[RunLowBits]);
+
+  logic        sum_valid;
+  logic        sum_pass2;
+  logic [43:0] sum_p0;
+  logic [43:0] sum_p1;
+  logic [43:0] sum_p2;
+  logic [1:0]  sum_zero;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_high    <= '0;
+      sum_valid   <= 1'b0;
       total       <= 44'd0;
       total_ready <= 1'b0;
     end else begin
-      pair_valid <= tree_valid[2];
+      sum_valid <= run_valid;
+      if (run_clear) begin
+        run_high <= '0;
+      end else if (run_valid) begin
+        run_high <= p2_high;
+      end
       if (state == StateWait) begin
         total       <= 44'd0;
         total_ready <= 1'b0;
-      end else if (pair_valid && !pair_pass2) begin
-        total       <= total + 44'(pair_sum);
-        total_ready <= pair_last;
+      end else if (run_valid && !run_pass2) begin
+        total       <= {p2_high, run_p2_low[RunLowBits-1:0]};
+        total_ready <= run_last;
       end
     end
-    pair_pass2 <= tree_pass2[2];
-    pair_last  <= tree_last[2];
-    pair_sum   <= {1'b0, merged[0]} + {1'b0, merged[1]};
-    pair_even  <= merged[0];
-    pair_zero  <= {merged[1] == 35'd0, merged[0] == 35'd0};
+    sum_pass2 <= run_pass2;
+    sum_p0    <= {run_high, run_p0_low};
+    sum_p1    <= {p1_high, run_p1_low[RunLowBits-1:0]};
+    sum_p2    <= {p2_high, run_p2_low[RunLowBits-1:0]};
+    sum_zero  <= run_zero;
   end
 
-  // Pass 2 FIFO: even count, pair sum, zero flags
-  logic [72:0] fifo_entry [FifoDepth];
+  // Pass 2 FIFO: prefixes before, between and after the leaf pair, zero flags
+  localparam int EntryBits = 3 * 44 + 2;
+
+  logic [EntryBits-1:0] fifo_entry [FifoDepth];
   logic [3:0]  fifo_write_ptr;
   logic [3:0]  fifo_read_ptr;
   logic [4:0]  fifo_count;
   logic        fifo_push;
   logic        head_load;
   logic        head_valid;
-  logic [72:0] head;
+  logic [EntryBits-1:0] head;
   logic        next_load;
 
-  assign fifo_push = pair_valid & pair_pass2;
+  assign fifo_push = sum_valid & sum_pass2;
   assign head_load = (~head_valid | next_load) & (fifo_count != 5'd0);
   assign fifo_pop  = head_load;
 
@@ -315,18 +455,19 @@ module rp_rebalancer
 
   always_ff @(posedge clk) begin
     if (fifo_push) begin
-      fifo_entry[fifo_write_ptr] <= {pair_even, pair_sum, pair_zero};
+      fifo_entry[fifo_write_ptr] <= {sum_p0, sum_p1, sum_p2, sum_zero};
     end
     if (head_load) begin
       head <= fifo_entry[fifo_read_ptr];
     end
   end
 
-  logic [34:0] head_even;
-  logic [35:0] head_pair;
+  logic [43:0] head_p0;
+  logic [43:0] head_p1;
+  logic [43:0] head_p2;
   logic [1:0]  head_zero;
 
-  assign {head_even, head_pair, head_zero} = head;
+  assign {head_p0, head_p1, head_p2, head_zero} = head;
 
   // Thresholds: th = (k+1)*T for base queries, th + 32 for last queries, and the next of each
   logic [4:0]  part_index;
@@ -338,29 +479,48 @@ module rp_rebalancer
 
   assign index_max = part_index == 5'd31;
 
-  // Query results against one threshold pair: base even, last even, base odd, last odd. The last
-  // query of an empty leaf is its base query.
-  function automatic logic [3:0] query_ge(input logic [43:0] p0, input logic [43:0] p1,
-                                          input logic [43:0] p2, input logic [1:0] zero,
-                                          input logic [48:0] base_th, input logic [49:0] last_th);
-    logic base_even;
-    logic last_even;
-    logic base_odd;
-    logic last_odd;
-    base_even = base_th <= {p0, 5'd0};
-    last_even = last_th <= {1'b0, p1, 5'd0};
-    base_odd  = base_th <= {p1, 5'd0};
-    last_odd  = last_th <= {1'b0, p2, 5'd0};
-    if (zero[0]) begin
-      last_even = base_even;
-    end
-    if (zero[1]) begin
-      last_odd = base_odd;
-    end
-    return {last_odd, base_odd, last_even, base_even};
+  // Compare flags
+  // A query asks th <= {P, 5'd0} on 50 bits. The flags of each query are kept per chunk (less
+  // than and equal for the upper three, less or equal for the lowest) and combined when used.
+  typedef struct packed {
+    logic [2:0] less;
+    logic [2:0] equal;
+    logic       low_le;
+  } chunk_flags_t;
+
+  function automatic chunk_flags_t chunk_compare(input logic [49:0] th, input logic [49:0] value);
+    chunk_flags_t flags;
+    flags.low_le   = th[12:0] <= value[12:0];
+    flags.less[0]  = th[25:13] < value[25:13];
+    flags.equal[0] = th[25:13] == value[25:13];
+    flags.less[1]  = th[38:26] < value[38:26];
+    flags.equal[1] = th[38:26] == value[38:26];
+    flags.less[2]  = th[49:39] < value[49:39];
+    flags.equal[2] = th[49:39] == value[49:39];
+    return flags;
   endfunction
 
-  // Next word: P before the even leaf, between the two, after the odd leaf
+  function automatic logic chunk_combine(input chunk_flags_t flags);
+    logic below_1;
+    logic below_2;
+    below_1 = flags.less[0] | (flags.equal[0] & flags.low_le);
+    below_2 = flags.less[1] | (flags.equal[1] & below_1);
+    return flags.less[2] | (flags.equal[2] & below_2);
+  endfunction
+
+  // Flags of one word against one threshold pair: base even, last even, base odd, last odd
+  function automatic chunk_flags_t [3:0] word_compare(input logic [43:0] p0, input logic [43:0] p1,
+                                                   input logic [43:0] p2, input logic [48:0] base_th,
+                                                   input logic [49:0] last_th);
+    chunk_flags_t [3:0] flags;
+    flags[0] = chunk_compare({1'b0, base_th}, {1'b0, p0, 5'd0});
+    flags[1] = chunk_compare(last_th, {1'b0, p1, 5'd0});
+    flags[2] = chunk_compare({1'b0, base_th}, {1'b0, p1, 5'd0});
+    flags[3] = chunk_compare(last_th, {1'b0, p2, 5'd0});
+    return flags;
+  endfunction
+
+  // Next word
   logic        next_valid;
   logic [43:0] next_p0;
   logic [43:0] next_p1;
@@ -368,7 +528,6 @@ module rp_rebalancer
   logic [1:0]  next_zero;
   logic [7:0]  next_index;
   logic [7:0]  pop_index;
-  logic [43:0] prefix;
   logic        query_load;
 
   assign next_load = head_valid & (~next_valid | query_load);
@@ -377,14 +536,11 @@ module rp_rebalancer
     if (!rst_n) begin
       next_valid <= 1'b0;
       pop_index  <= 8'd0;
-      prefix     <= 44'd0;
     end else begin
       if (state == StateTotal) begin
         pop_index <= 8'd0;
-        prefix    <= 44'd0;
       end else if (next_load) begin
         pop_index <= pop_index + 8'd1;
-        prefix    <= prefix + 44'(head_pair);
       end
       if (next_load) begin
         next_valid <= 1'b1;
@@ -393,41 +549,55 @@ module rp_rebalancer
       end
     end
     if (next_load) begin
-      next_p0    <= prefix;
-      next_p1    <= prefix + 44'(head_even);
-      next_p2    <= prefix + 44'(head_pair);
+      next_p0    <= head_p0;
+      next_p1    <= head_p1;
+      next_p2    <= head_p2;
       next_zero  <= head_zero;
       next_index <= pop_index;
     end
   end
 
-  // Query word and its registered compare flags against the current threshold. A step takes the
-  // flags against the next threshold and a new word takes its flags against the current one, both
-  // compared a cycle ahead, so the stepping loop holds no compare.
+  // Query word and its chunk flags against the current threshold. Every cycle the flags are
+  // compared from registers for the three cases (same word, step, new word) and the case is chosen
+  // at the register, so the stepping loop holds only the chunk combine and the step decision. The
+  // last query of an empty leaf is its base query.
   logic        query_valid;
   logic [43:0] query_p0;
   logic [43:0] query_p1;
   logic [43:0] query_p2;
   logic [1:0]  query_zero;
   logic [7:0]  query_index;
+  chunk_flags_t [3:0] query_flags;
+  chunk_flags_t [3:0] flags_same;
+  chunk_flags_t [3:0] flags_step;
+  chunk_flags_t [3:0] flags_word;
   logic [3:0]  query_above;
   logic [3:0]  resolved;
   logic [3:0][4:0] result;
   logic [3:0]  need_step;
   logic        step;
   logic        query_done;
-  logic [3:0]  above_after_step;
-  logic [3:0]  above_next_word;
+
+  assign flags_same = word_compare(query_p0, query_p1, query_p2, threshold, threshold_last);
+  assign flags_step = word_compare(query_p0, query_p1, query_p2, threshold_next, threshold_last_next);
+  assign flags_word = word_compare(next_p0, next_p1, next_p2, threshold, threshold_last);
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      query_above[q] = chunk_combine(query_flags[q]);
+    end
+    if (query_zero[0]) begin
+      query_above[1] = query_above[0];
+    end
+    if (query_zero[1]) begin
+      query_above[3] = query_above[2];
+    end
+  end
 
   assign need_step  = ~resolved & query_above & {4{~index_max}};
   assign step       = query_valid & (need_step != 4'd0);
   assign query_done = query_valid & (need_step == 4'd0);
   assign query_load = next_valid & (~query_valid | query_done);
-
-  assign above_after_step = query_ge(query_p0, query_p1, query_p2, query_zero,
-                                     threshold_next, threshold_last_next);
-  assign above_next_word  = query_ge(next_p0, next_p1, next_p2, next_zero,
-                                     threshold, threshold_last);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -439,17 +609,21 @@ module rp_rebalancer
     end
 
     if (query_load) begin
+      query_flags <= flags_word;
+    end else if (step) begin
+      query_flags <= flags_step;
+    end else begin
+      query_flags <= flags_same;
+    end
+
+    if (query_load) begin
       query_p0    <= next_p0;
       query_p1    <= next_p1;
       query_p2    <= next_p2;
       query_zero  <= next_zero;
       query_index <= next_index;
-      query_above <= above_next_word;
       resolved    <= 4'd0;
     end else begin
-      if (step) begin
-        query_above <= above_after_step;
-      end
       for (int q = 0; q < 4; q++) begin
         if (query_valid && !resolved[q] && !need_step[q]) begin
           resolved[q] <= 1'b1;
@@ -460,19 +634,30 @@ module rp_rebalancer
   end
 
   // Partition index stepping
+  // The adds are carry-select on bit 25, so the stepping loop holds half a carry chain.
+  function automatic logic [49:0] add_select(input logic [49:0] a, input logic [49:0] b);
+    logic [25:0] low;
+    logic [24:0] high_zero;
+    logic [24:0] high_one;
+    low       = {1'b0, a[24:0]} + {1'b0, b[24:0]};
+    high_zero = a[49:25] + b[49:25];
+    high_one  = a[49:25] + b[49:25] + 25'd1;
+    return {low[25] ? high_one : high_zero, low[24:0]};
+  endfunction
+
   always_ff @(posedge clk) begin
     if (state == StateTotal) begin
       part_index          <= 5'd0;
       threshold           <= 49'(total);
       threshold_next      <= 49'({total, 1'b0});
-      threshold_last      <= 50'(total) + 50'd32;
-      threshold_last_next <= 50'({total, 1'b0}) + 50'd32;
+      threshold_last      <= add_select(50'(total), 50'd32);
+      threshold_last_next <= add_select(50'({total, 1'b0}), 50'd32);
     end else if (step) begin
       part_index          <= part_index + 5'd1;
       threshold           <= threshold_next;
-      threshold_next      <= threshold_next + 49'(total);
+      threshold_next      <= 49'(add_select(50'(threshold_next), 50'(total)));
       threshold_last      <= threshold_last_next;
-      threshold_last_next <= threshold_last_next + 50'(total);
+      threshold_last_next <= add_select(threshold_last_next, 50'(total));
     end
   end
 
@@ -554,7 +739,10 @@ module rp_rebalancer
       if (state == StateWait) begin
         cycles_running <= 32'd1;
       end else if (state != StateIdle) begin
-        cycles_running <= cycles_running + 32'd1;
+        cycles_running[15:0] <= cycles_running[15:0] + 16'd1;
+        if (cycles_running[15:0] == 16'hffff) begin
+          cycles_running[31:16] <= cycles_running[31:16] + 16'd1;
+        end
       end
       if (state == StateSwap) begin
         rebal_cycles <= cycles_running;

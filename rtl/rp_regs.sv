@@ -65,7 +65,7 @@ module rp_regs
 
   // Statistics
   output logic                      stat_read_last,
-  output logic [4:0]                stat_read_part,
+  output logic [31:0]               stat_read_select,
   input  logic [47:0]               stat_read_data
 );
 
@@ -321,13 +321,14 @@ module rp_regs
       s_axil_arready <= ~ar_held_next;
     end
     if (s_axil_arvalid && s_axil_arready) begin
-      ar_addr <= s_axil_araddr;
+      ar_addr          <= s_axil_araddr;
+      stat_read_select <= 32'd1 << s_axil_araddr[7:3];
     end
   end
 
-  // The statistics read their word on clk from the held address, one clk edge before read_go
+  // The statistics read their word on clk from the held address, one clk edge before read_go. The
+  // partition goes to them decoded at the address capture, because the word mux lies across the die.
   assign stat_read_last = ar_addr[9];
-  assign stat_read_part = ar_addr[7:3];
 
   // Read decode
   logic        read_low;

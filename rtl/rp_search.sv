@@ -52,6 +52,31 @@ module rp_search
   assign stage_tuple[FIRST-1] = tuple_in;
   assign stage_key[FIRST-1] = norm_key_in;
 
+  // Key compare
+  // The key and splitter are compared in bytes and the byte results joined in a tree, so the
+  // compare takes a few gate levels. The plain operator was built as a ripple chain.
+  function automatic logic at_least(input logic [63:0] key, input logic [63:0] splitter);
+    logic [7:0] greater;
+    logic [7:0] equal;
+    logic [3:0] greater_2;
+    logic [3:0] equal_2;
+    logic [1:0] greater_4;
+    logic [1:0] equal_4;
+    for (int c = 0; c < 8; c++) begin
+      greater[c] = key[8*c +: 8] > splitter[8*c +: 8];
+      equal[c]   = key[8*c +: 8] == splitter[8*c +: 8];
+    end
+    for (int c = 0; c < 4; c++) begin
+      greater_2[c] = greater[2*c+1] | (equal[2*c+1] & greater[2*c]);
+      equal_2[c]   = equal[2*c+1] & equal[2*c];
+    end
+    for (int c = 0; c < 2; c++) begin
+      greater_4[c] = greater_2[2*c+1] | (equal_2[2*c+1] & greater_2[2*c]);
+      equal_4[c]   = equal_2[2*c+1] & equal_2[2*c];
+    end
+    return greater_4[1] | (equal_4[1] & (greater_4[0] | equal_4[0]));
+  endfunction
+
   // Splitter writes, heap index h = 2^l - 1 + n, so h + 1 has its leading one at bit l
   logic [9:0] heap_next;
   logic [8:0] level_write;
@@ -171,23 +196,23 @@ module rp_search
     logic [WIDTH-1:0] path_next;
 
     if (PREVIOUS == 2) begin : root
-      assign path_next = stage_key[PREVIOUS] >= flop_splitter[0];
+      assign path_next = at_least(stage_key[PREVIOUS], flop_splitter[0]);
     end else if (PREVIOUS == 3) begin : first
       logic [63:0] splitter;
       assign splitter = stage_path[PREVIOUS][0] ? flop_splitter[2] : flop_splitter[1];
-      assign path_next = {stage_path[PREVIOUS][0], stage_key[PREVIOUS] >= splitter};
+      assign path_next = {stage_path[PREVIOUS][0], at_least(stage_key[PREVIOUS], splitter)};
     end else if (PREVIOUS < 2 + FLOP_LEVELS) begin : flop_level
       localparam int LEVEL = PREVIOUS - 2;
       logic [LEVEL-1:0] node;
       logic [63:0] splitter;
       assign node = stage_path[PREVIOUS][LEVEL-1:0];
       assign splitter = stage_children[PREVIOUS][node[0]];
-      assign path_next = {node, stage_key[PREVIOUS] >= splitter};
+      assign path_next = {node, at_least(stage_key[PREVIOUS], splitter)};
     end else if (PREVIOUS % 2 == 1) begin : read_address
       assign path_next = stage_path[PREVIOUS][WIDTH-1:0];
     end else begin : sram_level
       localparam int LEVEL = (PREVIOUS + 2) / 2;
-      assign path_next = {stage_path[PREVIOUS][WIDTH-2:0], stage_key[PREVIOUS] >= level_word[LEVEL]};
+      assign path_next = {stage_path[PREVIOUS][WIDTH-2:0], at_least(stage_key[PREVIOUS], level_word[LEVEL])};
     end
 
     if (WIDTH < 9) begin : path_unused

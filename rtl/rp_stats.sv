@@ -17,7 +17,7 @@ module rp_stats
   input  logic [N_LANES-1:0]       lane_out_sel,
 
   input  logic                     read_last,
-  input  logic [4:0]               read_part,
+  input  logic [31:0]              read_select,
   output logic [47:0]              read_data
 );
 
@@ -118,12 +118,23 @@ module rp_stats
   end
 
   // Register read
-  logic read_bank;
+  // The partition select is one-hot, and each bank is muxed before the bank choice.
+  logic             read_bank;
+  logic [1:0][47:0] bank_data;
 
   assign read_bank = read_last ^ read_sel;
 
+  always_comb begin
+    bank_data = '0;
+    for (int p = 0; p < Partitions; p++) begin
+      for (int b = 0; b < 2; b++) begin
+        bank_data[b] = bank_data[b] | (count_value[p][b] & {48{read_select[p]}});
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    read_data <= count_value[read_part][read_bank];
+    read_data <= bank_data[read_bank];
   end
 
 endmodule

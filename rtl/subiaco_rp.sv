@@ -237,7 +237,7 @@ module subiaco_rp
 
   // Statistics
   logic        stat_read_last;
-  logic [4:0]  stat_read_part;
+  logic [31:0] stat_read_select;
   logic [47:0] stat_read_data;
 
   rp_stats u_stats (
@@ -249,7 +249,7 @@ module subiaco_rp
     .lane_out_part (sts_out_part),
     .lane_out_sel  (sts_out_sel),
     .read_last     (stat_read_last),
-    .read_part     (stat_read_part),
+    .read_select   (stat_read_select),
     .read_data     (stat_read_data)
   );
 
@@ -299,7 +299,7 @@ module subiaco_rp
     .rebal_cycles      (rebal_cycles),
     .last_total        (last_total),
     .stat_read_last    (stat_read_last),
-    .stat_read_part    (stat_read_part),
+    .stat_read_select  (stat_read_select),
     .stat_read_data    (stat_read_data)
   );
 
