@@ -30,7 +30,7 @@ define layout_level
 	mkdir -p $(call layout_results,$(1)) $(LAYOUT_ROOT)/build/$(1)/reports $(LAYOUT_ROOT)/doc/images
 	cp $(2) $(call layout_results,$(1))/1_2_yosys.v
 	cp $(3) $(call layout_results,$(1))/1_2_yosys.sdc
-	$(call layout_flow,$(1),$(2),$(3),do-1_synth do-floorplan do-place)
+	$(call layout_flow,$(1),$(2),$(3),do-1_synth do-floorplan do-place do-3_6_place_repair_timing)
 	$(call layout_flow,$(1),$(2),$(3),run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/place_report.tcl \
 		RUN_LOG_NAME_STEM=place_report \
 		PLACE_REPORT=$(LAYOUT_ROOT)/build/$(1)/reports/place_timing.rpt \
