@@ -98,6 +98,15 @@ if {$mode eq "flow"} {
     set_false_path -setup -from [get_ports scan_en]
 }
 
+# Functional and flow modes: with scan_en low the scan inputs reach no register, and the tester
+# strobes the scan outputs only in shift mode, where they are timed at the shift period. Their
+# setup in functional mode would only pull the chain ends of the east lanes to the west edge.
+# The hold check stays.
+if {$mode in {func flow}} {
+    set_false_path -setup -from [get_ports {scan_in[*]}]
+    set_false_path -setup -to [get_ports {scan_out[*]}]
+}
+
 # Resets
 # rst_n and axi_rst_n assert asynchronously and go only to two-flop synchronizers in their own
 # domain. The input delay of 0 only names that domain.

@@ -1,7 +1,7 @@
 # Abstract of the placed lane for the top: LEF and slow-corner timing model
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+load_design 3_6_place_repair_timing.odb 3_place.sdc
 estimate_parasitics -placement
 
 # The model must not carry the source latency or the driving cell of the clock port

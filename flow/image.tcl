@@ -4,6 +4,7 @@ foreach lef $::env(IMAGE_LEFS) {
   read_lef $lef
 }
 read_def $::env(IMAGE_DEF)
+file delete -force $::env(IMAGE_PNG)
 
 # An offscreen session writes no file for its first picture, and one taken before the view is
 # fitted starts it up.

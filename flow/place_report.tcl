@@ -1,7 +1,7 @@
 # Placed database, DEF and timing at the slow corner
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+load_design 3_6_place_repair_timing.odb 3_place.sdc
 estimate_parasitics -placement
 
 write_db $::env(PLACED_ODB)
