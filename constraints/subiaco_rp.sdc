@@ -46,16 +46,26 @@ set axi_inputs [get_ports {s_axil_awaddr[*] s_axil_awprot[*] s_axil_awvalid s_ax
 set axi_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil_bvalid s_axil_arready
                             s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid}]
 set reset_inputs [get_ports {rst_n axi_rst_n}]
-set scan_inputs [get_ports {scan_en scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
+# The top's last chain port pair carries the axi_clk flip-flops (the flow stitches it so).
+set chain_count [llength [get_ports {scan_in[*]}]]
+set clk_scan_in {}
+set clk_scan_out {}
+for {set bit 0} {$bit < $chain_count - 1} {incr bit} {
+    lappend clk_scan_in "scan_in\[$bit\]"
+    lappend clk_scan_out "scan_out\[$bit\]"
+}
+set axi_scan_input [get_ports "scan_in\[[expr {$chain_count - 1}]\]"]
+set axi_scan_output [get_ports "scan_out\[[expr {$chain_count - 1}]\]"]
+set scan_inputs [get_ports [concat scan_en $clk_scan_in]]
+set scan_outputs [get_ports $clk_scan_out]
 
 # Drivers and loads
 # SDC_DRIVERS=0 leaves the drivers out, as for timing views.
 if {![info exists ::env(SDC_DRIVERS)] || $::env(SDC_DRIVERS)} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [concat [get_ports {clk axi_clk}] \
-        $tuple_inputs $axi_inputs $reset_inputs $scan_inputs]
+        $tuple_inputs $axi_inputs $reset_inputs $scan_inputs $axi_scan_input]
 }
-set_load 3 [concat $tuple_outputs $scan_outputs]
+set_load 3 [concat $tuple_outputs $scan_outputs $axi_scan_output]
 set_load 6 $axi_outputs
 
 # Derates
@@ -90,6 +100,11 @@ set_input_delay {*}$core_outside -max $scan_budget $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs
 set_output_delay {*}$core_outside -max $scan_budget $scan_outputs
 set_output_delay {*}$core_outside -min 0 $scan_outputs
+set axi_scan_budget [expr {0.25 * $axi_period}]
+set_input_delay {*}$axi_outside -max $axi_scan_budget $axi_scan_input
+set_input_delay {*}$axi_outside -min 0 $axi_scan_input
+set_output_delay {*}$axi_outside -max $axi_scan_budget $axi_scan_output
+set_output_delay {*}$axi_outside -min 0 $axi_scan_output
 
 # Flow mode only: scan_en switches only in shift mode, where sign-off times it at the shift
 # period. The flow keeps its hold check, so shift paths get hold repair, but setup from scan_en

@@ -188,6 +188,33 @@ proc remove_if_unloaded { net } {
   odb::dbNet_destroy $net
 }
 
+# A clock named in SCAN_LAST_PORT_CLOCK takes the level's last chain port (highest bit), so that
+# its port pair is fixed for the constraints and the tester whatever the placement.
+if { [info exists ::env(SCAN_LAST_PORT_CLOCK)] && $::env(SCAN_LAST_PORT_CLOCK) != "" } {
+  set fixed_clock $::env(SCAN_LAST_PORT_CLOCK)
+  set fixed_chains {}
+  set other_chains {}
+  foreach chain $chains {
+    if { [lindex $chain 1] == $fixed_clock } {
+      lappend fixed_chains $chain
+    } else {
+      lappend other_chains $chain
+    }
+  }
+  if { [llength $fixed_chains] != 1 } {
+    utl::error FLW 936 "Expected one $fixed_clock chain for the last port, found [llength $fixed_chains]."
+  }
+  set last_port [lindex $ports end]
+  set other_ports {}
+  foreach port $port_order {
+    if { $port != $last_port } {
+      lappend other_ports $port
+    }
+  }
+  set chains [concat $other_chains $fixed_chains]
+  set port_order [concat $other_ports [list $last_port]]
+}
+
 foreach chain $chains port $port_order {
   lassign $chain middle clock order
   lassign $port in_bterm out_bterm

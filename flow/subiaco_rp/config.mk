@@ -23,4 +23,5 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_LAST_PORT_CLOCK = axi_clk
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/subiaco_rp/after_global_place.tcl
