@@ -1,0 +1,986 @@
+// Runs of the subiaco_rp testbench, included into its module
+
+  // Sustained workload: every tin_valid and tout_ready high, markers under traffic
+  // DR-3: markers under full traffic, totals compared exactly
+  // DR-15: rebalance cycles and epoch-to-swap against the bound
+  // DR-18: latency figure
+  task automatic test_workload();
+    longint start;
+    int steady;
+    steady = 4000;
+    watchdog_cycles = 20000;
+    reset_all();
+
+    for (int j = 0; j < N; j++) begin
+      for (int i = 0; i < steady + 200; i++) key_queue[j].push_back(skewed_key());
+    end
+    start_traffic(100);
+    steady_markers = 1;
+    start = cycle;
+    window_from = start + TUPLE_LATENCY + 4;
+    window_to = window_from + steady;
+
+    // One epoch by command, then two by the timer, every swap under traffic
+    run_for(100);
+    epoch_command();
+    wait_swaps(1);
+    epoch_timer(1000);
+    wait_swaps(3, 3000);
+    epoch_timer(0);
+    while (cycle < window_to) sync_markers();
+    stop_traffic();
+    steady_markers = 0;
+
+    checkpoint("workload", 1);
+    foreach (ref_model.swap_cut_cycle[s]) begin
+      if (ref_model.swap_cut_cycle[s] < window_from || ref_model.swap_cut_cycle[s] >= window_to - TUPLE_LATENCY) begin
+        fail($sformatf("swap %0d at tin edge %0d, outside the steady window %0d to %0d", s + 1,
+                       ref_model.swap_cut_cycle[s], window_from, window_to));
+      end
+    end
+    if (ref_model.swaps < 3) fail($sformatf("only %0d swaps in the steady window", ref_model.swaps));
+
+    $display("FIGURE tuples_per_kcycle %0d", (window_tuples * 1000) / steady);
+    $display("FIGURE latency_cycles %0d", window_latency);
+    $display("FIGURE rebalance_cycles %0d", rebalance_cycles_max);
+    if ((window_tuples * 1000) / steady < THROUGHPUT_GOAL) fail($sformatf("%0d tuples in %0d cycles", window_tuples, steady));
+    if (window_latency > LATENCY_GOAL) fail($sformatf("latency %0d above %0d", window_latency, LATENCY_GOAL));
+  endtask
+
+  // Every key type, programmed splitters, refused splitter writes
+  // DR-11: pause 0 then a splitter write at once gets SLVERR, the search unchanged
+  task automatic test_keys();
+    logic [63:0] vectors [$];
+    logic [63:0] tree [$];
+    logic [63:0] keys [$];
+    logic [31:0] data;
+    logic [1:0] resp;
+    string names [4];
+    longint ctrl_edge;
+    int first_allowed;
+    int records;
+    watchdog_cycles = 60000;
+    names[0] = "norm_unsigned.hex";
+    names[1] = "norm_signed.hex";
+    names[2] = "norm_float.hex";
+    names[3] = "norm_string.hex";
+    reset_all();
+
+    // Normalizer vectors of every key type, on every lane in turn
+    for (int kt = 0; kt < 4; kt++) begin
+      if (kt > 0) set_key_type(kt);
+      load_cases(names[kt], 128, vectors);
+      for (int r = 0; r < 64; r++) begin
+        if (normalize(vectors[2 * r], kt) !== vectors[2 * r + 1]) begin
+          fail($sformatf("%s record %0d: bench normalizes %h to %h, the model to %h", names[kt], r,
+                         vectors[2 * r], normalize(vectors[2 * r], kt), vectors[2 * r + 1]));
+        end
+        if (r > 0 && !(vectors[2 * r + 1] > vectors[2 * r - 1])) fail($sformatf("%s record %0d out of order", names[kt], r));
+      end
+      for (int j = 0; j < N; j++) begin
+        for (int r = 0; r < 64; r++) key_queue[j].push_back(vectors[2 * ((r + 8 * j) % 64)]);
+      end
+      start_traffic(kt == 2 ? 60 : 100);
+      run_until_sent();
+      checkpoint($sformatf("key type %0d", kt), kt == 3);
+    end
+    set_key_type(0);
+
+    // Pause round trip: a splitter write within PAUSE_ROUND_TRIP of a CTRL write is refused
+    write_ctrl(1, 0);
+    wait_split_allowed();
+    write_reg(REG_SPLIT_INDEX, 32'd511);
+    write_reg(REG_SPLIT_DATA_LO, 32'h0);
+    first_allowed = -1;
+    for (int gap = 0; gap < 16; gap++) begin
+      write_ctrl(1, 0);
+      ctrl_edge = bvalid_cycle;
+      wait_clk(gap);
+      axi_write(REG_SPLIT_DATA_HI, 32'h0, resp);
+      if (resp === RESP_SLVERR) begin
+        split_refused++;
+        if (first_allowed >= 0) fail($sformatf("splitter write %0d cycles after CTRL refused, one at %0d allowed", bvalid_cycle - ctrl_edge, first_allowed));
+        if (bvalid_cycle - ctrl_edge > PAUSE_ROUND_TRIP + 6) fail($sformatf("splitter write %0d cycles after CTRL still refused", bvalid_cycle - ctrl_edge));
+      end else if (resp === RESP_OKAY) begin
+        if (first_allowed < 0) first_allowed = int'(bvalid_cycle - ctrl_edge);
+        if (bvalid_cycle - ctrl_edge < PAUSE_ROUND_TRIP) fail($sformatf("splitter write %0d cycles after CTRL allowed", bvalid_cycle - ctrl_edge));
+      end else begin
+        fail($sformatf("splitter write answered %b", resp));
+      end
+    end
+    $display("NOTE %s: first splitter write allowed %0d cycles after the CTRL write's bvalid", test_name, first_allowed);
+    if (first_allowed < 0) fail("no splitter write allowed after a CTRL write");
+
+    // DR-11 before programming: pause cleared, then the splitter write at once
+    write_reg(REG_SPLIT_INDEX, 32'd0);
+    write_reg(REG_SPLIT_DATA_LO, 32'h89AB_CDEF);
+    write_ctrl(0, 0);
+    write_splitter(0, 64'h0123_4567_89AB_CDEF, 0, 1);
+
+    // Pause set from running, index 511 at once: refused within the round trip
+    write_reg(REG_SPLIT_INDEX, 32'd511);
+    write_ctrl(1, 0);
+    ctrl_edge = bvalid_cycle;
+    axi_write(REG_SPLIT_DATA_HI, 32'h0123_4567, resp);
+    if (resp === RESP_SLVERR) split_refused++;
+    if (bvalid_cycle - ctrl_edge < PAUSE_ROUND_TRIP && resp !== RESP_SLVERR) begin
+      fail($sformatf("splitter write %0d cycles after setting pause answered %b", bvalid_cycle - ctrl_edge, resp));
+    end
+    write_reg(REG_SPLIT_INDEX, 32'd0);
+    write_ctrl(0, 0);
+    wait_clk(100);
+    write_splitter(0, 64'h0123_4567_89AB_CDEF, 0);
+    for (int j = 0; j < N; j++) begin
+      for (int i = 0; i < 64; i++) key_queue[j].push_back({8'h01 + 8'(4 * i), 56'(rng.next64())});
+    end
+    start_traffic(100);
+    run_until_sent();
+    checkpoint("refused writes");
+
+    // Programmed splitters
+    load_cases("split_tree.hex", 511, tree);
+    load_cases("split_keys.hex", 2048, keys);
+    write_ctrl(1, 0);
+    wait_split_allowed();
+    for (int h = 0; h < SPLITTERS; h++) write_splitter(h, tree[h], 1);
+    read_reg(REG_SPLIT_INDEX, data);
+    if (data !== 32'd510) fail($sformatf("SPLIT_INDEX reads %h", data));
+    expect_reg(REG_SPLIT_DATA_LO, tree[510][31:0], "SPLIT_DATA_LO");
+    expect_reg(REG_SPLIT_DATA_HI, tree[510][63:32], "SPLIT_DATA_HI");
+    write_ctrl(0, 0);
+    records = 1024;
+    for (int r = 0; r < records; r++) begin
+      if (ref_model.leaf_of(keys[2 * r]) != int'(keys[2 * r + 1])) begin
+        fail($sformatf("split_keys record %0d: bench leaf %0d, model leaf %0d", r, ref_model.leaf_of(keys[2 * r]), keys[2 * r + 1]));
+      end
+      key_queue[r % N].push_back(keys[2 * r]);
+    end
+    start_traffic(100);
+    run_until_sent();
+    checkpoint("programmed splitters", 1);
+
+    // DR-11 after programming: the refused write leaves the tree as it was
+    write_ctrl(1, 0);
+    wait_split_allowed();
+    write_reg(REG_SPLIT_INDEX, 32'd0);
+    write_reg(REG_SPLIT_DATA_LO, 32'h0000_0001);
+    write_ctrl(0, 0);
+    write_splitter(0, 64'h0000_0000_0000_0001, 0, 1);
+    write_splitter(300, 64'hFFFF_FFFF_FFFF_FFF0, 0);
+    for (int r = 0; r < records; r++) key_queue[(r + 3) % N].push_back(keys[2 * r]);
+    start_traffic(100);
+    run_until_sent();
+    checkpoint("refused after programming");
+
+    // A rebalance on the programmed tree, then every leaf in every key type
+    for (int j = 0; j < N; j++) begin
+      for (int i = 0; i < 200; i++) key_queue[j].push_back(keys[2 * ((i * 7 + j) % 64)]);
+    end
+    start_traffic(100);
+    run_until_sent();
+    epoch_command();
+    wait_swaps(1);
+    probe_map();
+    checkpoint("programmed map", 1);
+    set_key_type(2);
+    probe_map();
+    checkpoint("programmed float");
+    set_key_type(3);
+    probe_map();
+    checkpoint("programmed string");
+
+    // Index 511 changes nothing
+    write_ctrl(1, 3);
+    wait_split_allowed();
+    write_splitter(511, 64'h0, 1);
+    write_ctrl(0, 3);
+    probe_map();
+    checkpoint("index 511");
+    expect_reg(REG_SPLIT_REFUSED, 32'(split_refused), "SPLIT_REFUSED");
+  endtask
+
+  // DR-4: tout_ready low for 1, 2, 3 and many cycles at every pipeline phase, distinct neighbours
+  task automatic test_stalls();
+    int lengths [N];
+    logic [31:0] masks [N];
+    int periods [N];
+    longint base;
+    watchdog_cycles = 20000;
+    lengths = '{1, 2, 3, 4, 5, 8, 40, 2};
+    masks = '{32'h1F, 32'h17, 32'h0B, 32'h1D, 32'h1F, 32'h0F, 32'h1F, 32'h05};
+    periods = '{5, 5, 4, 5, 5, 4, 5, 3};
+    reset_all();
+
+    // A map with spans first, so that the spray is held too
+    for (int j = 0; j < N; j++) begin
+      for (int i = 0; i < 300; i++) key_queue[j].push_back(skewed_key());
+    end
+    start_traffic(100);
+    run_until_sent();
+    epoch_command();
+    wait_swaps(1);
+    checkpoint("map");
+
+    // Holds at every phase of a periodic valid pattern
+    for (int j = 0; j < N; j++) begin
+      for (int i = 0; i < 1600; i++) key_queue[j].push_back((rng.below(3) == 0) ? skewed_key() : neighbour_key(j));
+      valid_mask[j] = masks[j];
+      valid_period[j] = periods[j];
+    end
+    start_traffic(100);
+    for (int j = 0; j < N; j++) valid_period[j] = periods[j];
+    base = cycle + 30;
+    for (int phase = 0; phase < 24; phase++) begin
+      @(negedge clk);
+      for (int j = 0; j < N; j++) begin
+        hold_from[j] = base + phase + 3 * j;
+        hold_to[j] = hold_from[j] + lengths[(j + phase) % N];
+      end
+      base += 60;
+      while (cycle < base - 20) @(negedge clk);
+    end
+
+    // Random ready on every lane
+    @(negedge clk);
+    for (int j = 0; j < N; j++) begin
+      valid_period[j] = 0;
+      valid_percent[j] = 60 + 5 * j;
+      ready_percent[j] = 30 + 8 * j;
+    end
+    run_until_sent();
+    for (int j = 0; j < N; j++) ready_percent[j] = 100;
+    checkpoint("stalls", 1);
+  endtask
+
+  // DR-1: repeating leaf patterns of period 1 to 4, to one and several leaves, exact totals
+  // DR-2: an epoch marker between back-to-back tuples to one leaf, at every offset 0 to 3
+  task automatic test_counters();
+    int patterns [N][$];
+    int count;
+    watchdog_cycles = 30000;
+    reset_all();
+
+    patterns[0] = '{7};
+    patterns[1] = '{7, 100};
+    patterns[2] = '{7, 100, 300};
+    patterns[3] = '{7, 100, 300, 511};
+    patterns[4] = '{42};
+    patterns[5] = '{42};
+    patterns[6] = '{42};
+    patterns[7] = '{7, 7, 100};
+    for (int j = 0; j < N; j++) begin
+      count = 600 + 7 * j;
+      for (int i = 0; i < count; i++) key_queue[j].push_back(key_for_leaf(patterns[j][i % patterns[j].size()]));
+    end
+    valid_mask[4] = 32'h1;
+    valid_period[4] = 2;
+    valid_mask[5] = 32'h1;
+    valid_period[5] = 3;
+    valid_mask[6] = 32'h1;
+    valid_period[6] = 4;
+    ready_percent[7] = 50;
+    start_traffic(100);
+    run_until_sent();
+    wait_empty();
+    stop_traffic();
+    ready_percent[7] = 100;
+    epoch_command();
+    wait_swaps(1);
+    checkpoint("patterns", 1);
+    probe_map();
+    epoch_command();
+    wait_swaps(2);
+    checkpoint("patterns map", 1);
+
+    // Same-leaf tuples at every offset around a marker under traffic
+    patterns[0] = '{55};
+    patterns[1] = '{55, 200};
+    patterns[2] = '{55, 200, 201};
+    patterns[3] = '{55, 200, 201, 202};
+    patterns[4] = '{200, 55, 201, 202};
+    patterns[5] = '{200, 201, 55, 202};
+    patterns[6] = '{200, 201, 202, 55};
+    patterns[7] = '{55, 55, 200, 201};
+    for (int round = 0; round < 2; round++) begin
+      for (int j = 0; j < N; j++) begin
+        for (int i = 0; i < 900; i++) key_queue[j].push_back(key_for_leaf(patterns[j][i % 4 % patterns[j].size()]));
+      end
+      steady_markers = 1;
+      start_traffic(100);
+      run_for(150 + 37 * round);
+      epoch_command();
+      run_until_sent();
+      steady_markers = 0;
+      checkpoint($sformatf("marker offsets %0d", round), 1);
+    end
+    probe_map();
+    checkpoint("final map");
+  endtask
+
+  // DR-3 under backpressure (split located by the statistics), deferred and merged epoch
+  // requests, DR-10 (one command, one marker), DR-14 (statistics reads), DR-15, the timer
+  task automatic test_markers();
+    bit [31:0] lane_parts [N];
+    logic [31:0] data;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] earlier;
+    logic [31:0] status;
+    logic [1:0] resp;
+    longint unsigned last_low [PARTITIONS];
+    watchdog_cycles = 40000;
+    reset_all();
+
+    // Uniform map: lane j's keys go to partitions 4j to 4j+3 only
+    for (int j = 0; j < N; j++) begin
+      lane_parts[j] = 32'hF << (4 * j);
+      for (int i = 0; i < 700; i++) key_queue[j].push_back({3'(j), 61'(rng.next64())});
+      ready_percent[j] = 40 + 7 * j;
+    end
+    start_traffic(85);
+    run_for(180);
+    epoch_command();
+    run_for(200);
+    stop_traffic();
+    for (int j = 0; j < N; j++) ready_percent[j] = 100;
+    wait_empty();
+    wait_rebalancer_idle();
+    sync_markers();
+    stats_into_epoch(0, lane_parts);
+    checkpoint("backpressure marker", 1);
+
+    // Full traffic: a command while busy is deferred, a second one merges into it
+    for (int j = 0; j < N; j++) begin
+      for (int i = 0; i < 2600; i++) key_queue[j].push_back(skewed_key());
+    end
+    steady_markers = 1;
+    start_traffic(100);
+    run_for(60);
+    epoch_command();
+    run_for(100);
+    read_reg(REG_STATUS, status);
+    if (!status[STATUS_BUSY]) fail($sformatf("STATUS %h: rebalancer not busy after an epoch", status));
+    source_queue.push_back(FROM_DEFERRED);
+    source_edge.push_back(-1);
+    epoch_command(1);
+    read_reg(REG_STATUS, status);
+    if (!status[STATUS_EPOCH_PENDING]) fail($sformatf("STATUS %h: no epoch pending after a deferred request", status));
+    epoch_command(1);
+    expect_reg(REG_EPOCH_DEFERRED, 32'd2, "EPOCH_DEFERRED");
+    wait_swaps(2, 3000);
+    expect_reg(REG_EPOCH_COUNT, 32'd3, "EPOCH_COUNT");
+
+    // DR-14: statistics read under traffic, each LO with its own latch
+    for (int p = 0; p < PARTITIONS; p++) last_low[p] = 0;
+    for (int round = 0; round < 3; round++) begin
+      for (int p = 0; p < PARTITIONS; p += 5) begin
+        read_reg(REG_STAT_CUR + 12'(8 * p), low);
+        read_reg(REG_STAT_CUR + 12'(8 * ((p + 1) % PARTITIONS)), data);
+        read_reg(REG_STAT_CUR + 12'(8 * p + 4), high);
+        if (high !== 32'h0) fail($sformatf("STAT_CUR_HI[%0d] %h under traffic", p, high));
+        if (longint'(low) < longint'(last_low[p])) fail($sformatf("STAT_CUR_LO[%0d] fell from %0d to %0d", p, last_low[p], low));
+        last_low[p] = longint'(low);
+      end
+    end
+    run_until_sent();
+    steady_markers = 0;
+    checkpoint("deferred", 1);
+    expect_reg(REG_EPOCH_DEFERRED, 32'd2, "EPOCH_DEFERRED");
+
+    // DR-10: one command, one marker; no marker from a command without bit 0 or without strobes
+    read_reg(REG_EPOCH_COUNT, earlier);
+    write_reg(REG_EPOCH_CMD, 32'h2);
+    axi_write(REG_EPOCH_CMD, 32'h1, resp, 4'h0);
+    if (resp !== RESP_OKAY) fail($sformatf("EPOCH_CMD with no strobes answered %b", resp));
+    wait_clk(100);
+    expect_reg(REG_EPOCH_COUNT, earlier, "EPOCH_COUNT after writes that request nothing");
+    for (int j = 0; j < N; j++) begin
+      for (int i = 0; i < 100; i++) key_queue[j].push_back(skewed_key());
+    end
+    start_traffic(100);
+    run_until_sent();
+    wait_empty();
+    epoch_command();
+    wait_clk(1500);
+    expect_reg(REG_EPOCH_COUNT, earlier + 1, "EPOCH_COUNT after one command");
+    expect_reg(REG_SWAP_COUNT, earlier + 1, "SWAP_COUNT after one command");
+    checkpoint("one command", 1);
+
+    // Timer at its floor under full traffic, two markers 1,024 cycles apart
+    for (int j = 0; j < N; j++) begin
+      for (int i = 0; i < 2700; i++) key_queue[j].push_back(skewed_key());
+    end
+    steady_markers = 1;
+    start_traffic(100);
+    run_for(50);
+    epoch_timer(1);
+    expect_reg(REG_EPOCH_LEN, 32'd1, "EPOCH_LEN");
+    wait_epochs(int'(earlier) + 3, 3000);
+    epoch_timer(0);
+    run_until_sent();
+    steady_markers = 0;
+    wait_clk(1200);
+    checkpoint("timer", 1);
+    expect_reg(REG_EPOCH_COUNT, earlier + 3, "EPOCH_COUNT after the timer stopped");
+  endtask
+
+  // DR-5: one lane held through a whole rebalance; DR-12: a held lane across both markers
+  task automatic test_held_lane();
+    longint hold_end;
+    watchdog_cycles = 30000;
+    reset_all();
+    for (int j = 0; j < N; j++) begin
+      for (int i = 0; i < 2600; i++) key_queue[j].push_back(skewed_key());
+    end
+    start_traffic(100);
+    run_for(100);
+
+    // Lane 3 held from after the drain hold_end after the swap
+    epoch_command();
+    run_for(60);
+    @(negedge clk);
+    hold_from[3] = cycle + 1;
+    hold_to[3] = 64'sd1000000000;
+    wait_swaps(1);
+    run_for(80);
+    @(negedge clk);
+    hold_to[3] = cycle + 1;
+
+    // Lane 5 held across an epoch marker, so the rebalancer waits for it
+    run_for(150);
+    @(negedge clk);
+    hold_from[5] = cycle + 1;
+    hold_to[5] = 64'sd1000000000;
+    run_for(40);
+    epoch_command();
+    run_for(300);
+    @(negedge clk);
+    hold_to[5] = cycle + 1;
+    wait_swaps(2);
+    run_until_sent();
+    checkpoint("held lanes", 1);
+
+    // Tables in every lane, then the counters behind them
+    probe_map();
+    epoch_command();
+    wait_swaps(3);
+    checkpoint("tables", 1);
+    probe_map();
+    checkpoint("counters");
+  endtask
+
+  // DR-6: a lane idle across two and three swaps, then a heavy leaf; a tuple entering an idle
+  // lane just earlier a swap
+  task automatic test_idle_lane();
+    int heavy_percent [5];
+    longint command_edge;
+    longint swap_delay;
+    int target;
+    watchdog_cycles = 40000;
+    heavy_percent = '{90, 50, 6, 6, 90};
+    reset_all();
+    swap_delay = -1;
+
+    for (int round = 0; round < 5; round++) begin
+      // Epoch traffic with leaf 80 at the round's share, lanes 5, 6 and 7 apart
+      for (int j = 0; j < N; j++) begin
+        if (j >= 5) continue;
+        for (int i = 0; i < 240; i++) key_queue[j].push_back(rng.below(100) < heavy_percent[round] ? key_for_leaf(80) : key_for_leaf(81 + rng.below(431)));
+      end
+      // Lanes 5 and 6 step the offset of the heavy leaf, then go idle
+      if (round == 1) begin
+        for (int i = 0; i < 9; i++) key_queue[5].push_back(key_for_leaf(80));
+        for (int i = 0; i < 11; i++) key_queue[6].push_back(key_for_leaf(80));
+      end
+      // Lane 5 back after two swaps, lane 6 after three
+      if (round == 3) for (int i = 0; i < 12; i++) key_queue[5].push_back(key_for_leaf(80));
+      if (round == 4) for (int i = 0; i < 12; i++) key_queue[6].push_back(key_for_leaf(80));
+      start_traffic(100);
+      run_until_sent();
+      wait_empty();
+      command_edge = cycle;
+      epoch_command();
+      if (round == 4 && swap_delay > 0) begin
+        // Lane 7 gets single tuples of the heavy leaf around the expected swap
+        target = int'(command_edge + swap_delay);
+        while (cycle < target - 40) @(negedge clk);
+        for (int i = 0; i < 30; i++) key_queue[7].push_back(key_for_leaf(80));
+        valid_mask[7] = 32'h1;
+        valid_period[7] = 3;
+        start_traffic(100);
+        for (int j = 0; j < 7; j++) valid_percent[j] = 0;
+      end
+      wait_swaps(round + 1);
+      if (swap_delay < 0) swap_delay = cycle - command_edge;
+      run_until_sent();
+      checkpoint($sformatf("round %0d", round));
+    end
+
+    // Every lane after the last swap
+    probe_map();
+    checkpoint("idle lanes", 1);
+  endtask
+
+  // DR-9: the heavy leaf of the review, statistics against the model's vectors; the spray
+  // spray_vectors of the one-leaf map
+  task automatic test_heavy();
+    logic [63:0] counts [$];
+    logic [63:0] map [$];
+    logic [63:0] loads [$];
+    logic [63:0] spray_vectors [$];
+    logic [31:0] low;
+    logic [31:0] high;
+    int lane;
+    watchdog_cycles = 40000;
+    reset_all();
+
+    load_cases("rebal_heavy90_counts.hex", 512, counts);
+    load_cases("rebal_heavy90_map.hex", 128, map);
+    load_cases("rebal_heavy90_stats.hex", 32, loads);
+    for (int round = 0; round < 2; round++) begin
+      // Tuple t of leaf i goes to lane t mod 8, heavy tuples interleaved with light ones
+      for (int i = 0; i < LEAVES; i++) begin
+        for (longint t = 0; t < longint'(counts[i]); t++) key_queue[int'(t % N)].push_back(key_for_leaf(i));
+      end
+      for (int j = 0; j < N; j++) key_queue[j].shuffle();
+      start_traffic(100);
+      run_until_sent();
+      wait_empty();
+      epoch_command();
+      wait_swaps(round + 1, 6000);
+      checkpoint($sformatf("heavy round %0d", round), 1);
+      if (ref_model.last_total != 32000) fail($sformatf("heavy90 total %0d", ref_model.last_total));
+      for (int w = 0; w < MAP_WORDS; w++) begin
+        for (int e = 0; e < 4; e++) begin
+          if (ref_model.tables[ref_model.table_sel][4 * w + e] !== map[w][16 * e +: 16]) begin
+            fail($sformatf("heavy90 map word %0d entry %0d: bench %h, model %h", w, e,
+                           ref_model.tables[ref_model.table_sel][4 * w + e], map[w][16 * e +: 16]));
+          end
+        end
+      end
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      read_reg(REG_STAT_LAST + 12'(8 * p), low);
+      read_reg(REG_STAT_LAST + 12'(8 * p + 4), high);
+      if ({high[15:0], low} !== loads[p][47:0]) fail($sformatf("DR-9 STAT_LAST[%0d] %0d, model vector %0d", p, {high[15:0], low}, loads[p]));
+    end
+
+    // One-leaf map, then the model's spray spray_vectors on lane 0
+    load_cases("rebal_one_leaf_counts.hex", 512, counts);
+    load_cases("rebal_one_leaf_map.hex", 128, map);
+    load_cases("spray_one_leaf_seq.hex", 2048, spray_vectors);
+    for (int i = 0; i < LEAVES; i++) begin
+      for (longint t = 0; t < longint'(counts[i]); t++) key_queue[int'(t % N)].push_back(key_for_leaf(i));
+    end
+    start_traffic(100);
+    run_until_sent();
+    wait_empty();
+    epoch_command();
+    wait_swaps(3);
+    checkpoint("one leaf", 1);
+    for (int w = 0; w < MAP_WORDS; w++) begin
+      if ({ref_model.tables[ref_model.table_sel][4 * w + 3], ref_model.tables[ref_model.table_sel][4 * w + 2],
+           ref_model.tables[ref_model.table_sel][4 * w + 1], ref_model.tables[ref_model.table_sel][4 * w]} !== map[w]) begin
+        fail($sformatf("one_leaf map word %0d differs from the model's", w));
+      end
+    end
+    lane = ref_model.tuples[0].size();
+    for (int r = 0; r < 1024; r++) key_queue[0].push_back(key_for_leaf(int'(spray_vectors[2 * r])));
+    start_traffic(100);
+    run_until_sent();
+    checkpoint("spray spray_vectors");
+    for (int r = 0; r < 1024; r++) begin
+      if (ref_model.tuples[0][lane + r].part !== spray_vectors[2 * r + 1][4:0]) begin
+        fail($sformatf("spray_one_leaf_seq record %0d: leaf %0d partition %0d, model %0d", r, spray_vectors[2 * r],
+                       ref_model.tuples[0][lane + r].part, spray_vectors[2 * r + 1]));
+        break;
+      end
+    end
+  endtask
+
+  // Register values after rst_n
+  task automatic expect_reset_values(bit with_stats = 1);
+    logic [31:0] data;
+    expect_reg(REG_CTRL, 32'h0, "CTRL");
+    expect_reg(REG_EPOCH_LEN, 32'h0, "EPOCH_LEN");
+    expect_reg(REG_EPOCH_COUNT, 32'h0, "EPOCH_COUNT");
+    expect_reg(REG_SWAP_COUNT, 32'h0, "SWAP_COUNT");
+    expect_reg(REG_EPOCH_DEFERRED, 32'h0, "EPOCH_DEFERRED");
+    expect_reg(REG_SPLIT_INDEX, 32'h0, "SPLIT_INDEX");
+    expect_reg(REG_SPLIT_DATA_LO, 32'h0, "SPLIT_DATA_LO");
+    expect_reg(REG_SPLIT_DATA_HI, 32'h0, "SPLIT_DATA_HI");
+    expect_reg(REG_SPLIT_REFUSED, 32'h0, "SPLIT_REFUSED");
+    expect_reg(REG_REBAL_CYCLES, 32'h0, "REBAL_CYCLES");
+    expect_reg(REG_LAST_TOTAL_LO, 32'h0, "LAST_TOTAL_LO");
+    expect_reg(REG_LAST_TOTAL_HI, 32'h0, "LAST_TOTAL_HI");
+    read_reg(REG_STATUS, data);
+    if (data[6:2] !== 5'b0 || data[0] !== 1'b1) fail($sformatf("STATUS %h after reset", data));
+    for (int p = 0; p < (with_stats ? PARTITIONS : 0); p++) begin
+      expect_reg(REG_STAT_CUR + 12'(8 * p + 4), 32'h0, "STAT_CUR_HI latch");
+      expect_reg(REG_STAT_CUR + 12'(8 * p), 32'h0, "STAT_CUR_LO");
+      expect_reg(REG_STAT_LAST + 12'(8 * p), 32'h0, "STAT_LAST_LO");
+    end
+  endtask
+
+  longint tin_ready_rise;
+  bit watch_tin_ready;
+  initial begin
+    tin_ready_rise = -1;
+    watch_tin_ready = 0;
+  end
+
+  always @(posedge clk) begin
+    if (watch_tin_ready && tin_ready !== '0 && tin_ready_rise < 0) tin_ready_rise = cycle;
+  end
+
+  // AXI4-Lite outputs back within A_RELEASE edges of the release
+  task automatic expect_axi_ready_back();
+    int edges;
+    edges = 0;
+    while (!(s_axil_awready === 1'b1 && s_axil_wready === 1'b1 && s_axil_arready === 1'b1)) begin
+      @(posedge axi_clk);
+      edges++;
+      if (edges > A_RELEASE + 1) begin
+        fail($sformatf("cycle %0d: AXI4-Lite ready outputs low %0d edges after axi_rst_n", cycle, edges));
+        break;
+      end
+    end
+  endtask
+
+  // After rst_n: ID at once, SLVERR hold_end initialization, then reset values and tuples
+  task automatic after_core_reset(string tag, bit with_stats = 1);
+    logic [31:0] data;
+    logic [1:0] resp;
+    longint released;
+    longint took;
+    released = cycle;
+    tin_ready_rise = -1;
+    watch_tin_ready = 1;
+    axi_read(REG_ID, data, resp);
+    if (resp !== RESP_OKAY || data !== ID_VALUE) fail($sformatf("%s: ID right after rst_n answered %b %h", tag, resp, data));
+    axi_write(REG_CTRL, 32'h1, resp);
+    if (resp !== RESP_SLVERR) fail($sformatf("%s: CTRL write during initialization answered %b", tag, resp));
+    wait_init(took);
+    $display("NOTE %s: %s, STATUS answered OKAY %0d cycles after rst_n was released", test_name, tag, cycle - released);
+    expect_reset_values(with_stats);
+    if (tin_ready_rise < 0 || tin_ready_rise - released > INIT_CYCLES_MAX + 40) begin
+      fail($sformatf("%s: tin_ready rose at %0d, rst_n released at %0d", tag, tin_ready_rise, released));
+    end
+    watch_tin_ready = 0;
+  endtask
+
+  // Both resets at one edge; returns one cycle before their minimum length is reached
+  task automatic both_resets_assert();
+    @(negedge clk);
+    rst_n = 0;
+    axi_rst_n = 0;
+    axi_abort = 1;
+    wait_clk(R_ASSERT);
+    monitor_on = 0;
+    core_reset_acting = 1;
+    wait_clk(2 * A_ASSERT - R_ASSERT);
+    axi_reset_acting = 1;
+    wait_clk(RST_MIN_CYCLES - 2 * A_ASSERT - 1);
+  endtask
+
+  // DR-7 and DR-13: each reset alone in mid-traffic, both together, at their minimum lengths,
+  // with an access in the first cycle after each reset ends
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit done;
+    watchdog_cycles = 40000;
+    reset_all();
+
+    for (int variant = 0; variant < 4; variant++) begin
+      // Traffic with backpressure, a rebalance under way
+      for (int j = 0; j < N; j++) begin
+        for (int i = 0; i < 3000; i++) key_queue[j].push_back(skewed_key());
+        ready_percent[j] = (j < 4) ? 100 : 60;
+      end
+      start_traffic(90);
+      write_reg(REG_EPOCH_LEN, 32'd30000);
+      run_for(150);
+
+      // Every lane free around the command, so that one edge locates the split
+      @(negedge clk);
+      for (int j = 0; j < N; j++) ready_percent[j] = 100;
+      run_for(40);
+      epoch_command();
+      run_for(40);
+      @(negedge clk);
+      for (int j = 4; j < N; j++) ready_percent[j] = 60;
+      run_for(160);
+
+      case (variant)
+        0: begin
+          // rst_n alone, 16 cycles, tin_valid held from the first cycle after
+          core_reset_assert();
+          wait_clk(RST_MIN_CYCLES - R_ASSERT - 1);
+          core_reset_release();
+          after_core_reset("rst_n alone", 0);
+        end
+        1: begin
+          // axi_rst_n alone, 8 axi_clk cycles, with a read waiting for rready
+          fork
+            axi_read(REG_STAT_CUR, data, resp, 12);
+            begin
+              wait_clk(8);
+              axi_reset_assert();
+              wait_clk(2 * AXI_RST_MIN_CYCLES - 2 * A_ASSERT);
+              axi_reset_release();
+            end
+          join
+          expect_axi_ready_back();
+          expect_reg(REG_EPOCH_LEN, 32'd30000, "EPOCH_LEN after axi_rst_n");
+          expect_reg(REG_ID, ID_VALUE, "ID after axi_rst_n");
+        end
+        2: begin
+          // Both together, rst_n released first
+          both_resets_assert();
+          core_reset_release();
+          wait_clk(6);
+          axi_reset_release();
+          after_core_reset("both, rst_n first", 0);
+        end
+        default: begin
+          // Both together, axi_rst_n released first
+          both_resets_assert();
+          axi_reset_release();
+          wait_clk(4);
+          core_reset_release();
+          after_core_reset("both, axi_rst_n first", 0);
+        end
+      endcase
+
+      // Tuples go on after the reset, then the reference catches up
+      if (variant != 1) begin
+        for (int j = 0; j < N; j++) begin
+          key_queue[j].delete();
+          for (int i = 0; i < 300; i++) key_queue[j].push_back(skewed_key());
+        end
+        start_traffic(90);
+      end
+      run_until_sent();
+      write_reg(REG_EPOCH_LEN, 32'd0);
+      for (int j = 0; j < N; j++) ready_percent[j] = 100;
+      wait_empty();
+      if (variant == 1) begin
+        // The rebalance and the traffic went on through axi_rst_n
+        checkpoint("axi_rst_n alone", 1);
+      end else begin
+        epoch_command();
+        wait_swaps(1);
+        probe_map();
+        checkpoint($sformatf("after reset %0d", variant), 1);
+      end
+    end
+  endtask
+
+  // DR-7: resets at their minimum length in each cycle of an AXI-to-core transfer
+  task automatic test_reset_transfer();
+    logic [31:0] data;
+    logic [31:0] earlier;
+    logic [1:0] resp;
+    longint presented;
+    bit saw_bvalid;
+    watchdog_cycles = 60000;
+    reset_all();
+
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset < 14; offset++) begin
+        read_reg(REG_EPOCH_COUNT, earlier);
+        @(negedge clk);
+        while (axi_clk !== 1'b1) @(negedge clk);
+        presented = cycle;
+        fork
+          axi_write(offset % 2 == 0 ? REG_EPOCH_CMD : REG_CTRL, 32'h1, resp);
+          begin
+            wait_clk(offset);
+            if (kind != 1) begin
+              core_reset_assert();
+            end else begin
+              @(negedge clk);
+            end
+            if (kind != 0) begin
+              axi_rst_n = 0;
+              axi_abort = 1;
+            end
+            wait_clk(RST_MIN_CYCLES - ((kind != 1) ? R_ASSERT : 0) - 1);
+            if (kind != 1) core_reset_release();
+            if (kind != 0) axi_reset_release();
+          end
+        join
+        saw_bvalid = bvalid_cycle >= presented;
+        if (kind == 0 && resp !== RESP_OKAY && resp !== RESP_SLVERR) fail($sformatf("offset %0d: write answered %b across rst_n", offset, resp));
+        if (kind == 1) begin
+          // axi_rst_n alone: the write took effect only if its bvalid rose earlier the reset acted
+          expect_axi_ready_back();
+          if (offset % 2 == 0) begin
+            read_reg(REG_EPOCH_COUNT, data);
+            if (data != earlier && data != earlier + 1) fail($sformatf("offset %0d: EPOCH_COUNT %0d after %0d", offset, data, earlier));
+            if (saw_bvalid && data != earlier + 1) fail($sformatf("offset %0d: bvalid rose but no epoch marker", offset));
+            wait_rebalancer_idle();
+          end else begin
+            read_reg(REG_CTRL, data);
+            if (data !== 32'h0 && data !== 32'h1) fail($sformatf("offset %0d: CTRL %h", offset, data));
+            if (saw_bvalid && data !== 32'h1) fail($sformatf("offset %0d: bvalid rose but CTRL %h", offset, data));
+            write_ctrl(0, 0);
+          end
+          $display("NOTE %s: axi_rst_n at offset %0d, bvalid %s", test_name, offset, saw_bvalid ? "seen" : "not seen");
+        end else begin
+          after_core_reset($sformatf("kind %0d offset %0d", kind, offset), 0);
+          wait_clk(60);
+          expect_reg(REG_EPOCH_COUNT, 32'h0, "EPOCH_COUNT after the reset");
+        end
+        for (int j = 0; j < N; j++) begin
+          for (int i = 0; i < 16; i++) key_queue[j].push_back(rng.next64());
+        end
+        start_traffic(100);
+        run_until_sent();
+        checkpoint($sformatf("kind %0d offset %0d", kind, offset));
+      end
+    end
+  endtask
+
+  // AXI4-Lite protocol: responses, unmapped addresses, core-side accesses in reset, strobes,
+  // channel order, ready delays
+  task automatic test_axi();
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic [11:0] unmapped [8];
+    watchdog_cycles = 20000;
+    unmapped = '{12'h03C, 12'h040, 12'h0FC, 12'h300, 12'h4A0, 12'h800, 12'hFFC, 12'h0E0};
+
+    // Core in reset, AXI side running
+    @(negedge clk);
+    rst_n = 0;
+    axi_rst_n = 1;
+    axi_abort = 0;
+    wait_clk(40);
+    axi_read(REG_ID, data, resp);
+    if (resp !== RESP_OKAY || data !== ID_VALUE) fail($sformatf("ID in core reset: %b %h", resp, data));
+    for (int a = 1; a < 15; a++) begin
+      axi_read(12'(4 * a), data, resp);
+      if (resp !== RESP_SLVERR || data !== 32'h0) fail($sformatf("read %h in core reset: %b %h", 4 * a, resp, data));
+    end
+    axi_write(REG_CTRL, 32'h1, resp);
+    if (resp !== RESP_SLVERR) fail($sformatf("CTRL write in core reset: %b", resp));
+    axi_write(REG_CTRL, 32'h1, resp, 4'h0);
+    if (resp !== RESP_OKAY) fail($sformatf("write with no strobes in core reset: %b", resp));
+    axi_read(REG_STAT_LAST + 12'h10, data, resp);
+    if (resp !== RESP_SLVERR || data !== 32'h0) fail($sformatf("STAT_LAST in core reset: %b %h", resp, data));
+    core_reset_release();
+    after_core_reset("core reset");
+
+    // Unmapped addresses
+    foreach (unmapped[u]) begin
+      axi_read(unmapped[u], data, resp);
+      if (resp !== RESP_SLVERR || data !== 32'h0) fail($sformatf("read of unmapped %h: %b %h", unmapped[u], resp, data));
+      axi_write(unmapped[u], 32'hFFFF_FFFF, resp);
+      if (resp !== RESP_SLVERR) fail($sformatf("write to unmapped %h: %b", unmapped[u], resp));
+      axi_write(unmapped[u], 32'hFFFF_FFFF, resp, 4'h0);
+      if (resp !== RESP_OKAY) fail($sformatf("write with no strobes to unmapped %h: %b", unmapped[u], resp));
+    end
+
+    // Read-write registers, unused bits, address bits 1:0, strobes
+    write_reg(REG_CTRL, 32'hFFFF_FFF8);
+    expect_reg(REG_CTRL, 32'h0, "CTRL unused bits");
+    write_reg(REG_EPOCH_LEN, 32'hDEAD_BEEF);
+    expect_reg(REG_EPOCH_LEN, 32'hDEAD_BEEF, "EPOCH_LEN");
+    axi_write(REG_EPOCH_LEN, 32'h0000_0001, resp, 4'h0);
+    expect_reg(REG_EPOCH_LEN, 32'hDEAD_BEEF, "EPOCH_LEN after a write with no strobes");
+    axi_write(REG_EPOCH_LEN | 12'h3, 32'h0, resp, 4'h1);
+    if (resp !== RESP_OKAY) fail($sformatf("write with one strobe answered %b", resp));
+    expect_reg(REG_EPOCH_LEN | 12'h2, 32'h0, "EPOCH_LEN through address bits 1:0");
+    write_reg(REG_SPLIT_INDEX, 32'hFFFF_FFFF);
+    expect_reg(REG_SPLIT_INDEX, 32'h1FF, "SPLIT_INDEX");
+    write_reg(REG_SPLIT_DATA_LO, 32'hA5A5_5A5A);
+    expect_reg(REG_SPLIT_DATA_LO, 32'hA5A5_5A5A, "SPLIT_DATA_LO");
+    expect_reg(REG_EPOCH_CMD, 32'h0, "EPOCH_CMD");
+    expect_reg(REG_ID, ID_VALUE, "ID");
+
+    // Read-only registers take writes with no effect
+    write_reg(REG_EPOCH_COUNT, 32'h55);
+    write_reg(REG_ID, 32'h55);
+    write_reg(REG_STAT_CUR, 32'h55);
+    write_reg(REG_LAST_TOTAL_LO, 32'h55);
+    expect_reg(REG_EPOCH_COUNT, 32'h0, "EPOCH_COUNT after a write");
+    expect_reg(REG_ID, ID_VALUE, "ID after a write");
+    expect_reg(REG_STAT_CUR, 32'h0, "STAT_CUR_LO after a write");
+    expect_reg(REG_LAST_TOTAL_LO, 32'h0, "LAST_TOTAL_LO after a write");
+
+    // Channel order and ready delays
+    for (int d = -3; d <= 3; d++) begin
+      axi_write(REG_SPLIT_DATA_LO, 32'(d + 100), resp, 4'hF, d, (d + 3) % 4);
+      if (resp !== RESP_OKAY) fail($sformatf("write with W delay %0d answered %b", d, resp));
+      axi_read(REG_SPLIT_DATA_LO, data, resp, (d + 5) % 5);
+      if (resp !== RESP_OKAY || data !== 32'(d + 100)) fail($sformatf("read back after W delay %0d: %b %h", d, resp, data));
+    end
+
+    // axi_rst_n while the core runs: registers kept, readies low, access in the first cycle
+    write_reg(REG_EPOCH_LEN, 32'd0);
+    write_reg(REG_CTRL, 32'h4);
+    axi_reset_assert();
+    wait_clk(2 * AXI_RST_MIN_CYCLES - 2 * A_ASSERT);
+    @(negedge clk);
+    axi_reset_acting = 0;
+    axi_abort = 0;
+    writes_open = 0;
+    reads_open = 0;
+    axi_rst_n = 1;
+    request_write = 0;
+    request_addr = REG_CTRL;
+    request_ready_delay = 0;
+    request_done = 0;
+    request_start = 1;
+    wait (request_done);
+    @(negedge clk);
+    if (request_resp !== RESP_OKAY || request_rdata !== 32'h4) fail($sformatf("CTRL in the first cycle after axi_rst_n: %b %h", request_resp, request_rdata));
+    write_reg(REG_CTRL, 32'h0);
+
+    // Statistics latch reads 0 after reset, then the upper bits of its own LO
+    expect_reg(REG_STAT_LAST + 12'h4, 32'h0, "STAT_LAST_HI latch");
+    for (int j = 0; j < N; j++) begin
+      for (int i = 0; i < 50; i++) key_queue[j].push_back(rng.next64());
+    end
+    start_traffic(100);
+    run_until_sent();
+    checkpoint("axi", 1);
+  endtask
+
+  // Everything at random: valid and ready patterns, keys, epochs by command and timer
+  task automatic test_mixed();
+    logic [31:0] status;
+    int choice;
+    watchdog_cycles = 40000;
+    reset_all();
+    for (int j = 0; j < N; j++) begin
+      for (int i = 0; i < 3000; i++) key_queue[j].push_back(rng.chance(50) ? skewed_key() : neighbour_key(j));
+    end
+    start_traffic(100);
+    for (int step = 0; step < 12; step++) begin
+      @(negedge clk);
+      for (int j = 0; j < N; j++) begin
+        choice = rng.below(4);
+        valid_percent[j] = (choice == 0) ? 100 : 30 + rng.below(70);
+        ready_percent[j] = (choice == 1) ? 100 : 30 + rng.below(70);
+      end
+      run_for(150);
+      if (step % 3 == 1) begin
+        // Markers only where every lane runs free, so that one edge locates the split
+        @(negedge clk);
+        for (int j = 0; j < N; j++) begin
+          ready_percent[j] = 100;
+          valid_percent[j] = 100;
+        end
+        run_for(40);
+        read_reg(REG_STATUS, status);
+        if (!status[STATUS_BUSY] && !status[STATUS_EPOCH_PENDING]) epoch_command(0);
+        run_for(40);
+      end
+    end
+    run_until_sent();
+    for (int j = 0; j < N; j++) ready_percent[j] = 100;
+    checkpoint("mixed", 1);
+  endtask
