@@ -1,0 +1,95 @@
+{
+  "top": "rp_lane",
+  "files": [
+    "rtl/rp_pkg.sv",
+    "rtl/rp_icg.sv",
+    "rtl/rp_sync.sv",
+    "rtl/rp_stage.sv",
+    "rtl/rp_sram_ram32x46.sv",
+    "rtl/rp_sram_rf64x64.sv",
+    "rtl/rp_sram_ram128x64.sv",
+    "rtl/rp_sram_ram256x64.sv",
+    "rtl/rp_sram_rf128x64.sv",
+    "rtl/rp_lane_in.sv",
+    "rtl/rp_norm.sv",
+    "rtl/rp_splitters.sv",
+    "rtl/rp_search.sv",
+    "rtl/rp_counters.sv",
+    "rtl/rp_remap.sv",
+    "rtl/rp_spray.sv",
+    "rtl/rp_lane_out.sv",
+    "rtl/rp_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.9009,
+      "target_ns": 0.9009
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "subiaco_rp_tb",
+    "files": [
+      "rtl/rp_reset.sv",
+      "rtl/rp_tuple_io.sv",
+      "rtl/rp_epoch.sv",
+      "rtl/rp_rebalancer.sv",
+      "rtl/rp_stats.sv",
+      "rtl/rp_regs.sv",
+      "rtl/subiaco_rp.sv",
+      "tb/rp_tb_pkg.sv",
+      "tb/subiaco_rp_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=keys",
+      "+test=stalls",
+      "+test=counters",
+      "+test=markers",
+      "+test=held_lane",
+      "+test=idle_lane",
+      "+test=heavy",
+      "+test=resets",
+      "+test=reset_transfer",
+      "+test=axi",
+      "+test=mixed"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.g_lane[0].u_lane"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/rpmodel/partitioner.py",
+  "macros": [
+    "fakeram_32x46",
+    "fakeregfile_64x64",
+    "fakeram7_128x64",
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rp_lane/config.mk",
+    "sdc": [
+      "constraints/rp_lane.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
