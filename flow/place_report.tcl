@@ -4,6 +4,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_6_place_repair_timing.odb 3_place.sdc
 estimate_parasitics -placement
 
+# Legal placement and supplies in one piece, or the level stops here
+check_placement -verbose
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
 write_db $::env(PLACED_ODB)
 write_def $::env(PLACED_DEF)
 write_verilog $::env(PLACED_NETLIST)

@@ -15,6 +15,7 @@ check-layout-rp_lane:
 	python3 $(LAYOUT_CHECKS)/check_macros.py rp_lane $(LAYOUT_BUILD)/rp_lane/placed.def
 	python3 $(LAYOUT_CHECKS)/check_layers.py rp_lane $(LAYOUT_BUILD)/rp_lane/placed.def
 	python3 $(LAYOUT_CHECKS)/check_scan.py rp_lane $(LAYOUT_BUILD)/rp_lane/placed.def
+	python3 $(LAYOUT_CHECKS)/check_slack.py rp_lane $(LAYOUT_BUILD)/rp_lane/reports/place_timing.rpt
 
 check-layout-subiaco_rp:
 	python3 $(LAYOUT_CHECKS)/check_utilization.py subiaco_rp placed $(LAYOUT_BUILD)/subiaco_rp/placed.def
@@ -24,6 +25,7 @@ check-layout-subiaco_rp:
 	python3 $(LAYOUT_CHECKS)/check_macros.py subiaco_rp $(LAYOUT_BUILD)/subiaco_rp/placed.def
 	python3 $(LAYOUT_CHECKS)/check_layers.py subiaco_rp $(LAYOUT_BUILD)/subiaco_rp/placed.def
 	python3 $(LAYOUT_CHECKS)/check_scan.py subiaco_rp $(LAYOUT_BUILD)/subiaco_rp/placed.def
+	python3 $(LAYOUT_CHECKS)/check_slack.py subiaco_rp $(LAYOUT_BUILD)/subiaco_rp/reports/place_timing.rpt
 
 # Each check must fail on its bad copy, and on a layout that is missing. The target passes only
 # if every one of them failed.
@@ -45,4 +47,6 @@ check-layout-bad:
 	@$(call layout_expect_fail,python3 $(LAYOUT_CHECKS)/check_layers.py rp_lane $(LAYOUT_BAD)/rp_lane_layers.def)
 	@$(call layout_expect_fail,python3 $(LAYOUT_CHECKS)/check_scan.py rp_lane $(LAYOUT_BAD)/rp_lane_scan.def)
 	@$(call layout_expect_fail,python3 $(LAYOUT_CHECKS)/check_scan.py rp_lane $(LAYOUT_BAD)/missing.def)
+	sed -e 's/^wns max .*/wns max -12.5/' $(LAYOUT_BUILD)/rp_lane/reports/place_timing.rpt > $(LAYOUT_BAD)/rp_lane_slack.rpt
+	@$(call layout_expect_fail,python3 $(LAYOUT_CHECKS)/check_slack.py rp_lane $(LAYOUT_BAD)/rp_lane_slack.rpt --pending /dev/null)
 	@echo "every layout check failed on its bad input"
