@@ -1,0 +1,170 @@
+===============
+Design review
+===============
+
+The plan was checked before any design work by working concrete cases through it: area and pin
+counts against the floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. Every fault below was shown with a failing case, and the plan
+was fixed before the specification was written. DR-22 and DR-23 come from a second reading of the
+fixed plan. The last column names the bench run or flow run that covers each finding, and says
+where that run has not been made yet.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - Leaves 7, 100 and 300 repeated at one tuple a cycle. A read at the edge of a write returns
+       old data, so a tuple missed the writes of the tuples ahead and counts stayed near half or
+       at 1.
+     - serious
+     - Forward from the three tuples ahead, the third held one cycle after its write, merged into
+       the cycle-16 data register so that the increment loop keeps one 2:1 select.
+     - bench run ``counters`` (totals through ``LAST_TOTAL`` and the resulting map)
+   * - DR-2
+     - An epoch marker between two tuples to a hot leaf. The forward compare used the leaf alone,
+       so the new bank started at the old count plus 1.
+     - serious
+     - The forward compare matches bank, word and half, so the count select is part of it.
+     - bench run ``counters``
+   * - DR-3
+     - Pass 1 started on the previous epoch's drained flag about four cycles after the marker.
+       19 tuples per lane were missing from T, and their late writes raced pass 2's clears.
+     - serious
+     - Every drained flag carries the select it refers to, and the rebalancer waits for the closed
+       select's flag.
+     - bench runs ``workload`` (full traffic) and ``markers`` (backpressure)
+   * - DR-4
+     - Uniform map, tuple C (key 0) waiting on the remap output and tuple D (leaf 496) behind it.
+       A re-read during the hold replaced C's word, and C left with partition 31 instead of 0.
+     - serious
+     - Every macro read on the tuple path is enabled by advance and valid, so no read happens in a
+       held cycle. The macro models hold their output while not read.
+     - bench run ``stalls``
+   * - DR-5
+     - Lane 3 held for 50 cycles during pass 2 lost 50 shadow entries and kept stale counts,
+       because the rebalancer's strobes had no ready.
+     - serious
+     - The rebalancer's reads, clears and shadow writes and the select inputs are never held. They
+       touch only the closed bank pair and the shadow table.
+     - bench run ``held_lane``
+   * - DR-6
+     - ``EPOCH_LEN`` 2,000 and lane 5 idle for 5,000 cycles. An old offset of 9 with a new span of
+       2 sent a tuple to partition 29, outside base 20 and span 2.
+     - serious
+     - Offsets are cleared before use by the first tuple after each table select change, in the
+       final form given in DR-23.
+     - bench run ``idle_lane``
+   * - DR-7
+     - (a) A splitter write right after reset was accepted about 256 cycles before lane
+       initialization ended, which then overwrote it. (b) ``rst_n`` cut an AXI read in flight and
+       left the fabric without a response.
+     - serious
+     - Lanes report paused and empty only after init done. Core-side accesses get SLVERR during
+       reset and initialization. A separate ``axi_rst_n`` resets only the AXI4-Lite handshake
+       state. The specification gives each reset alone and together, with its minimum length.
+     - bench runs ``resets`` and ``reset_transfer``
+   * - DR-8
+     - At 2.5 to 3 W/mm2 over the lane row, a 50 um bump pitch gave a top drop of about 2.0 to 2.5%,
+       and 1% inside the lane was five times what a block shows.
+     - serious
+     - 0.75% in the lane and 2.25% at the top. Bumps of each rail on a 40 um grid under 16 um pads.
+       A trial top goes through the drop check before the outline is frozen.
+     - sign-off ir check at both levels, and the trial top: not run yet (needs routed levels)
+   * - DR-9
+     - One leaf with 90% of T = 32,000 at P = 1,600 gets span 30 at 960 tuples each, and
+       partitions 1 and 30 carry about 1.55 shares (1,560 tuples).
+     - minor
+     - None to the function, because the entry (base, span) and the round-robin spray are
+       required. The claim of equal load was corrected, and the specification states the bound with
+       this example.
+     - bench run ``heavy`` (statistics against the model's vectors)
+   * - DR-10
+     - A one-cycle write strobe on ``axi_clk`` was seen at two ``clk`` edges and made two epoch
+       markers.
+     - minor
+     - ``axi_clk`` events reach ``clk`` logic as a toggle, one ``clk`` pulse each.
+     - bench run ``markers``
+   * - DR-11
+     - Pause cleared and a splitter written at once. The write was accepted on stale status while
+       the lanes ran.
+     - minor
+     - A splitter write needs the register file's own pause bit and the pause round trip since the
+       last ``CTRL`` write.
+     - bench run ``keys``
+   * - DR-12
+     - A lane held during a one-cycle marker pulse missed the marker.
+     - minor
+     - Markers reach the lanes as select levels sampled in every cycle, held or not.
+     - bench run ``held_lane``
+   * - DR-13
+     - Gated flip-flops missed reset and the initialization writes.
+     - minor
+     - Every clock gate's enable includes the reset and the initialization writes.
+     - the four-state reset check of both levels (``make reset-check``), bench run ``resets``
+   * - DR-14
+     - 48-bit statistics wrap after about 8.8 hours at eight tuples a cycle, and a two-word read can
+       straddle a carry.
+     - minor
+     - Counts saturate. Reading the lower word latches the upper one.
+     - bench run ``markers`` (reads under traffic, one latch per register pair); saturation only
+       in the model's unit tests, since no bench reaches 2^48 tuples and no property check exists
+       yet (open)
+   * - DR-15
+     - One 16-bit entry per write strobe made pass 2 at least 512 cycles of writes.
+     - minor
+     - Four entries per masked word write. Epoch marker to swap within 1,024 cycles (about 600,
+       est.), and a floor of 1,024 on ``EPOCH_LEN``.
+     - bench run workload (rebalance figure)
+   * - DR-16
+     - 35,000 cells in the first lane outline came to 0.11 um2 per cell, below the smallest usable
+       gate once about 6,000 scan flip-flops take 0.36 um2 each.
+     - minor
+     - Lane about 66 x 200 um and top about 592 x 296 um (est.), sized from the scan netlist.
+     - runs 1 and 2 of the runs table; the utilization check in every CI run
+   * - DR-17
+     - Only M2, M4 and M6 run horizontally, and about 1,050 wires cross the middle of the die.
+     - minor
+     - A 56 um south band with low cell density in its middle.
+     - top global route and its congestion map: not run yet; the keep-out check holds the band's middle below 20% cell density
+   * - DR-18
+     - The latency margin depended on the top's skid entries.
+     - minor
+     - Exactly one register stage at the top each way, skid entries bypassed when empty, 20 cycles.
+     - bench run workload (latency figure), sign-off goals check
+   * - DR-19
+     - A double column of macros made some face the backs of others, since every pin of a
+       ``fakeregfile`` is on its west edge (M4).
+     - minor
+     - Two single columns, every macro facing the logic.
+     - lane placement (runs 2 to 5) and the macro orientation check; global route not run yet
+   * - DR-20
+     - The throughput goal is fixed at 8,000 per 1,000 cycles although 5 to 8 lanes are accepted.
+     - minor
+     - None for 8 lanes. The goal is restated with the sizing decision if the count goes below 8.
+     - bench run workload (throughput figure), sign-off goals check
+   * - DR-21
+     - The top's cells come to about 45,000 from its units, above the estimate of 30,000.
+     - minor
+     - None. The count is within the 60,000 limit and the reach of sign-off, and the bands and the
+       power are sized from it.
+     - runs 1 and 5 of the runs table (46,766 synthesized, 55,047 placed); sign-off size check not run yet
+   * - DR-22
+     - The swap waited for the active table to drain. Under steady traffic tuples with the active
+       select are always in flight, so the swap never happened.
+     - serious
+     - The rebalancer waits for every lane to drain the shadow table's select before pass 2, and
+       issues the swap once its last remap write has landed.
+     - bench run ``workload`` (swaps under full traffic)
+   * - DR-23
+     - A tuple entered an idle lane just before a swap. At the spray stage its select was no
+       longer the current one, so it did not clear the offsets and used those of an older table.
+     - serious
+     - The first tuple accepted after each table select change carries a clear bit, and the spray
+       stage clears all 32 offsets before that tuple uses one.
+     - bench run ``idle_lane``
