@@ -3,7 +3,7 @@
 set -euo pipefail
 
 kit=${ASAP7_KIT:-/opt/orfs/flow/platforms/asap7}
-out=${1:-build/platform/asap7_rvt_lvt}
+out=$(realpath -m "${1:-build/platform/asap7_rvt_lvt}")
 macros="fakeram_32x46 fakeregfile_64x64 fakeram7_128x64 fakeram_256x64 fakeregfile_128x64"
 vts="RVT LVT"
 
@@ -106,7 +106,7 @@ EOF
 # Self-check
 find "$out.new" -iname '*slvt*' -o -name '*_SL_*' -o -name '*_SL.*' | grep . && fail "SLVT file in the platform"
 for vt_list in "" "RVT LVT" "LVT RVT" "RVT" "LVT"; do
-    lists=$(make --no-print-directory -f - PLATFORM_DIR="$PWD/$out.new" ASAP7_USE_VT="$vt_list" <<'EOF'
+    lists=$(make --no-print-directory -f - PLATFORM_DIR="$out.new" ASAP7_USE_VT="$vt_list" <<'EOF'
 include $(PLATFORM_DIR)/config.mk
 all:
 	@echo $(WC_NLDM_LIB_FILES) $(BC_NLDM_LIB_FILES) $(TC_NLDM_LIB_FILES) $(WC_NLDM_DFF_LIB_FILE) \
@@ -123,7 +123,7 @@ EOF
         esac
     done
 done
-if make --no-print-directory -f - PLATFORM_DIR="$PWD/$out.new" ASAP7_USE_VT="RVT SLVT" >/dev/null 2>&1 <<'EOF'
+if make --no-print-directory -f - PLATFORM_DIR="$out.new" ASAP7_USE_VT="RVT SLVT" >/dev/null 2>&1 <<'EOF'
 include $(PLATFORM_DIR)/config.mk
 all: ;
 EOF
