@@ -31,7 +31,7 @@ cases-check:
 bench: $(LEVELS:%=bench-%)
 
 bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out build/signoff/$*.bench
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants --out build/signoff/$*.bench
 
 # Constraints and taps of each placed level
 early: $(LEVELS:%=early-%)

@@ -143,5 +143,17 @@ taps.
      - n/a
      - 17 of 30 caught
 
+   * - 7
+     - d632c55
+     - both
+     - sign-off mutants, twelve bench runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 25 of 30 caught at each level
+
 Records: :doc:`01_first_synthesis`, :doc:`02_first_placement`, :doc:`03_placement_closure`,
 :doc:`04_first_mutants`.
