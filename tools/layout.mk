@@ -82,3 +82,46 @@ $(LAYOUT_ROOT)/build/subiaco_rp/placed.def: $(LAYOUT_ROOT)/build/subiaco_rp/outl
 
 .PHONY: place
 place: place-rp_lane place-subiaco_rp
+
+# Clock tree, global route and detailed route of the lane, each stage reported at the slow corner
+# (setup) and the fast corner (hold) in a session of its own
+LANE_REPORTS = $(LAYOUT_ROOT)/build/rp_lane/reports
+LANE_RESULTS = $(call layout_results,rp_lane)
+
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it. At 20 ps it built the
+# lane's tree with 8.4 ps of skew, against 16.5 ps at 50 ps, for about as many hold buffers.
+lane_route_flow = $(call layout_flow,rp_lane,$(LANE_NETLIST),$(LANE_SDC),LAYOUT_STAGE=route \
+	CTS_TOOL_ARGS="-max_skew 20" $(1))
+
+# $(call lane_stage_report,STAGE,ODB,PARASITICS,CORNER). The session reads the SDC as synthesis left
+# it, since those that the flow writes name the slow libraries, and sources the level's SDC again.
+lane_stage_report = $(call layout_flow,rp_lane,$(LANE_NETLIST),$(LANE_SDC),run \
+	RUN_SCRIPT=$(LAYOUT_ROOT)/flow/stage_report.tcl RUN_LOG_NAME_STEM=$(1)_report_$(4) \
+	CORNER=$(4) STAGE_NAME=$(1) STAGE_ODB=$(2) STAGE_SDC=1_2_yosys.sdc STAGE_PARASITICS=$(3) \
+	STAGE_REPORT=$(LANE_REPORTS)/$(1)_$(4).rpt)
+
+.PHONY: cts-rp_lane grt-rp_lane route-rp_lane
+cts-rp_lane: $(LANE_REPORTS)/cts_WC.rpt
+grt-rp_lane: $(LANE_REPORTS)/grt_WC.rpt
+route-rp_lane: $(LANE_REPORTS)/route_WC.rpt
+
+# The flow's tree step reads 3_place.odb, a copy of the detailed placement from before the setup
+# repair, so the repaired database takes its place.
+$(LANE_REPORTS)/cts_WC.rpt: $(LAYOUT_ROOT)/build/rp_lane/placed.def
+	cp $(LANE_RESULTS)/3_6_place_repair_timing.odb $(LANE_RESULTS)/3_place.odb
+	$(call lane_route_flow,do-cts)
+	$(call lane_stage_report,cts,4_cts.odb,placement,BC)
+	$(call lane_stage_report,cts,4_cts.odb,placement,WC)
+
+$(LANE_REPORTS)/grt_WC.rpt: $(LANE_REPORTS)/cts_WC.rpt
+	$(call lane_route_flow,do-5_1_grt)
+	$(call lane_stage_report,grt,5_1_grt.odb,global_routing,BC)
+	$(call lane_stage_report,grt,5_1_grt.odb,global_routing,WC)
+
+$(LANE_REPORTS)/route_WC.rpt: $(LANE_REPORTS)/grt_WC.rpt
+	$(call lane_route_flow,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call layout_flow,rp_lane,$(LANE_NETLIST),$(LANE_SDC),run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/write_netlist.tcl \
+		RUN_LOG_NAME_STEM=routed_netlist NETLIST_ODB=5_route.odb NETLIST_SDC=5_route.sdc \
+		NETLIST_OUT=$(LAYOUT_ROOT)/build/rp_lane/routed.v)
+	$(call lane_stage_report,route,5_route.odb,extraction,BC)
+	$(call lane_stage_report,route,5_route.odb,extraction,WC)
