@@ -1,6 +1,6 @@
 # Buffer tree for the scan enable, built on the global placement
 
-# The buffers and inverter pairs that timing-driven placement put on the scan enable go first, and
+# The buffers and inverters (BUF, HB, INV, CKINV) that timing-driven placement put on the scan enable go first, and
 # their loads come back to the port. Then the loads are split at the middle of the longer side of
 # their box until each group is small enough for one buffer, which goes to the group's centre; a
 # cut at the middle rather than the median keeps groups from spanning the lane row at the top. The
@@ -21,14 +21,14 @@ while { $nets != {} } {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if { [regexp {^(BUF|INV)} $master] } {
+    if { [regexp {^(BUF|HB|INV|CKINV)} $master] } {
       lappend repeaters $inst
       set output [[$inst findITerm Y] getNet]
       if { $output != "NULL" } {
-        lappend nets [list $output [expr { [string match INV* $master] ? !$inverted : $inverted }]]
+        lappend nets [list $output [expr { [string match *INV* $master] ? !$inverted : $inverted }]]
       }
     } elseif { $inverted } {
-      utl::error FLW 943 "[$inst getName] takes the scan enable inverted."
+      utl::error FLW 943 "[$inst getName] ($master) takes the scan enable inverted."
     } else {
       lappend sinks $iterm
     }

@@ -61,7 +61,10 @@ proc stack_column { names side orientation top west east grid gap } {
     if { $side == "west" } {
       set x $west
     } else {
-      set x [expr { floor(($east - $width) / 0.054) * 0.054 }]
+      # The unmirrored column's M4 pins meet the M3 and M5 tracks only at x = 0.088 um modulo
+      # 0.144 um. Elsewhere the router's pin patches reach the macro's own M4 supply pins (1,346
+      # violations at x = 45.414 um, none at 45.304 um).
+      set x [expr { floor(($east - $width - 0.088) / 0.144) * 0.144 + 0.088 }]
     }
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
     set top [expr { $y - $gap }]
