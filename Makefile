@@ -16,9 +16,9 @@ include tools/tools.mk
 include tools/layout.mk
 include tools/reset_check.mk
 
-.PHONY: test model-test cases-check bench early checks equiv-placed vt-mix-placed
+.PHONY: test model-test cases-check bench early checks equiv-last vt-mix-placed
 
-test: model-test cases-check bench place checks early equiv-placed vt-mix-placed
+test: model-test cases-check bench place route-rp_lane checks early equiv-last vt-mix-placed
 
 # Reference model and the vectors it writes
 model-test:
@@ -40,12 +40,12 @@ early-%: build/%/placed.def
 	$(SIGNOFF) run signoff/$*.toml --early build/$*/placed.def --out build/signoff/$*.early
 
 # Own checks of netlists and layouts
-checks: check-slvt-bad reset-check reset-check-bad check-layout check-layout-bad
-	$(MAKE) check-slvt FILES="$(foreach level,$(LEVELS),build/$(level)/synth/synth.v build/$(level)/placed.v build/$(level)/placed.def)"
+checks: check-slvt-bad reset-check reset-check-bad check-layout check-route-rp_lane check-layout-bad
+	$(MAKE) check-slvt FILES="$(foreach level,$(LEVELS),build/$(level)/synth/synth.v build/$(level)/placed.v build/$(level)/placed.def) build/rp_lane/routed.v"
 
-# The last netlist of the flow against the RTL
-equiv-placed:
-	$(MAKE) equiv-rp_lane NETLIST=build/rp_lane/placed.v
+# The last netlist of the flow at each level against the RTL: the lane is routed, the top placed
+equiv-last:
+	$(MAKE) equiv-rp_lane NETLIST=build/rp_lane/routed.v
 	$(MAKE) equiv-subiaco_rp NETLIST=build/subiaco_rp/placed.v
 
 vt-mix-placed:

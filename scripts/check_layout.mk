@@ -4,7 +4,7 @@ LAYOUT_CHECK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 LAYOUT_CHECKS = $(LAYOUT_CHECK_ROOT)/scripts
 LAYOUT_BUILD = $(LAYOUT_CHECK_ROOT)/build
 
-.PHONY: check-layout check-layout-rp_lane check-layout-subiaco_rp check-layout-bad
+.PHONY: check-layout check-layout-rp_lane check-layout-subiaco_rp check-layout-bad check-route-rp_lane
 check-layout: check-layout-rp_lane check-layout-subiaco_rp
 
 check-layout-rp_lane:
@@ -26,6 +26,12 @@ check-layout-subiaco_rp:
 	python3 $(LAYOUT_CHECKS)/check_layers.py subiaco_rp $(LAYOUT_BUILD)/subiaco_rp/placed.def
 	python3 $(LAYOUT_CHECKS)/check_scan.py subiaco_rp $(LAYOUT_BUILD)/subiaco_rp/placed.def
 	python3 $(LAYOUT_CHECKS)/check_slack.py subiaco_rp $(LAYOUT_BUILD)/subiaco_rp/reports/place_timing.rpt
+
+# Router violations and routed slack of the lane at both corners
+LANE_ROUTE_DRC = $(LAYOUT_BUILD)/rp_lane/orfs/reports/asap7/rp_lane/base/5_route_drc.rpt
+check-route-rp_lane:
+	python3 $(LAYOUT_CHECKS)/check_route.py rp_lane $(LANE_ROUTE_DRC) \
+		$(LAYOUT_BUILD)/rp_lane/reports/route_WC.rpt $(LAYOUT_BUILD)/rp_lane/reports/route_BC.rpt
 
 # Each check must fail on its bad copy, and on a layout that is missing. The target passes only
 # if every one of them failed.
@@ -49,4 +55,7 @@ check-layout-bad:
 	@$(call layout_expect_fail,python3 $(LAYOUT_CHECKS)/check_scan.py rp_lane $(LAYOUT_BAD)/missing.def)
 	sed -e 's/^wns max .*/wns max -12.5/' $(LAYOUT_BUILD)/rp_lane/reports/place_timing.rpt > $(LAYOUT_BAD)/rp_lane_slack.rpt
 	@$(call layout_expect_fail,python3 $(LAYOUT_CHECKS)/check_slack.py rp_lane $(LAYOUT_BAD)/rp_lane_slack.rpt --pending /dev/null)
+	printf 'violation type: Short\n  srcs: net_a net_b\n' > $(LAYOUT_BAD)/rp_lane_route_drc.rpt
+	@$(call layout_expect_fail,python3 $(LAYOUT_CHECKS)/check_route.py rp_lane $(LAYOUT_BAD)/rp_lane_route_drc.rpt \
+		$(LAYOUT_BUILD)/rp_lane/reports/route_WC.rpt $(LAYOUT_BUILD)/rp_lane/reports/route_BC.rpt --pending /dev/null)
 	@echo "every layout check failed on its bad input"
