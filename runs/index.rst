@@ -3,9 +3,9 @@ Runs
 
 Every run that reached a stage of the flow or a sign-off check, newest last. Timing is at the slow
 corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the typical-only SRAM views and 27 ps of setup
-uncertainty, with ideal clocks before the clock tree. Hold is not judged before the clock tree. The
-overflow column gives global placement's density overflow until a level is routed. Cells exclude
-taps.
+uncertainty, with ideal clocks before the clock tree. Hold is not judged before the clock tree, and
+after it is given at the fast corner (FF). The overflow column gives global placement's density
+overflow until a level is routed, and global routing's overflow after. Cells exclude taps and fill.
 
 .. list-table::
    :header-rows: 1
@@ -154,6 +154,61 @@ taps.
      - n/a
      - n/a
      - 25 of 30 caught at each level
+   * - 8
+     - ef025a4 with the clock tree and routing settings
+     - rp_lane
+     - detailed route, 1,346 violations
+     - +65.7
+     - 0
+     - +6.0 ps (FF)
+     - 0
+     - 1,346
+     - 6,758
+     - 20,660
+   * - 9
+     - as run 8, east SRAM column at x = 45.304 um
+     - rp_lane
+     - detailed route
+     - +68.3
+     - 0
+     - +8.0 ps (FF)
+     - 0
+     - 0
+     - 6,760
+     - 20,588
+   * - 10
+     - c5484de
+     - rp_lane
+     - detailed route
+     - +69.9
+     - 0
+     - +2.1 (FF)
+     - 0 (global route)
+     - 0
+     - not recorded
+     - not recorded
+   * - 11
+     - 5910876
+     - rp_lane
+     - placement with setup repair
+     - +88.6
+     - 0
+     - not run
+     - 0.099
+     - n/a
+     - 6,360
+     - 16,271
+   * - 11
+     - 5910876
+     - subiaco_rp
+     - placement with setup repair
+     - +36.6
+     - 0
+     - not run
+     - 0.099
+     - n/a
+     - 93,813
+     - 54,995
 
 Records: :doc:`01_first_synthesis`, :doc:`02_first_placement`, :doc:`03_placement_closure`,
-:doc:`04_first_mutants`.
+:doc:`04_first_mutants`, :doc:`05_first_route`.
