@@ -54,7 +54,7 @@
     "plusargs": [
       "+test=workload",
       "+test=keys",
-      "+test=stalls",
+      "+test=stalls +seed=1",
       "+test=counters",
       "+test=markers",
       "+test=held_lane",
@@ -63,7 +63,7 @@
       "+test=resets",
       "+test=reset_transfer",
       "+test=axi",
-      "+test=mixed"
+      "+test=mixed +seed=2"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.g_lane[0].u_lane"

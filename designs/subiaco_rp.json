@@ -66,7 +66,7 @@
     "plusargs": [
       "+test=workload",
       "+test=keys",
-      "+test=stalls",
+      "+test=stalls +seed=1",
       "+test=counters",
       "+test=markers",
       "+test=held_lane",
@@ -75,7 +75,7 @@
       "+test=resets",
       "+test=reset_transfer",
       "+test=axi",
-      "+test=mixed"
+      "+test=mixed +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

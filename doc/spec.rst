@@ -200,10 +200,11 @@ The offsets named below are listed with their values in the Subiaco-RP interface
    high                                  first edge of the epoch that started the rebalance
    ====================================  ===========================================================
 
-Under backpressure a tuple can wait in the top's input skid buffer after its ``tin`` handshake,
-and it takes the selects of the cycle in which it enters the lane. The rule then becomes: every
-tuple with t at or after the edge in the table is after the marker, a tuple before it is before
-the marker unless it waited in the skid buffer across the change, and every lane's stream splits
+Under backpressure a tuple can wait in the top's input register and skid entry and in the lane's
+input stage after its ``tin`` handshake, and it takes the selects of the cycle in which it leaves
+the input stage. The rule then becomes: every tuple with t at or after the edge in the table is after
+the marker, a tuple before it is before the marker unless it waited in those buffers across the
+change (at most four tuples of a lane), and every lane's stream splits
 at exactly one point in its ``tin`` order. A testbench that holds ``tout_ready`` low can locate
 the split from the outputs and check that one edge fits every lane. The swap row also needs steady
 traffic, because the drain time depends on the tuples in flight at the epoch marker, and the timer

@@ -181,7 +181,6 @@ package rp_tb_pkg;
     int source;
     longint reference_edge;
     longint gap;
-    longint cut_cycle;
     longint low;
     longint high;
     longint total;
@@ -206,7 +205,6 @@ package rp_tb_pkg;
     longint unsigned counts [LANES][2][LEAVES];
     longint unsigned stats [2][PARTITIONS];
     longint unsigned last_total;
-    longint unsigned last_counts [LEAVES];
     int epochs;
     int swaps;
 
@@ -214,7 +212,6 @@ package rp_tb_pkg;
     int position [LANES];
     int last_cut [LANES];
     epoch_t epoch_queue [$];
-    longint swap_low [$];
     longint swap_cut_cycle [$];
     longint epoch_cut_cycle [$];
 
@@ -260,11 +257,9 @@ package rp_tb_pkg;
         stats[1][p] = 0;
       end
       last_total = 0;
-      for (int i = 0; i < LEAVES; i++) last_counts[i] = 0;
       epochs = 0;
       swaps = 0;
       epoch_queue.delete();
-      swap_low.delete();
       swap_cut_cycle.delete();
       epoch_cut_cycle.delete();
     endfunction
@@ -306,10 +301,6 @@ package rp_tb_pkg;
       if (high - low == '1) value = noise;
       else value = low + (noise % (high - low + 1));
       return denormalize(value, key_type);
-    endfunction
-
-    function logic [4:0] uniform_part(logic [63:0] key);
-      return 5'(leaf_of(key) >> 4);
     endfunction
 
     // Rebalancer cut, by division
@@ -430,6 +421,18 @@ package rp_tb_pkg;
             return 0;
           end
         end
+
+        // One edge must fit every lane, each split early by at most the tuples that can wait
+        first = -1;
+        for (longint c = e.low; c <= e.high && first < 0; c++) begin
+          unclean = 0;
+          for (int j = 0; j < LANES; j++) begin
+            if (cut[j] > count_before(j, c) || cut[j] < count_before(j, c) - SKID_DEPTH) unclean++;
+          end
+          if (unclean == 0) first = c;
+        end
+        if (first < 0) fail($sformatf("epoch %0d: the statistics split the lanes at no single edge from %0d to %0d",
+                                      epochs + 1, e.low, e.high));
         return 1;
       end
 
@@ -550,7 +553,6 @@ package rp_tb_pkg;
           merged[i] += counts[j][count_sel][i];
           counts[j][count_sel][i] = 0;
         end
-        last_counts[i] = merged[i];
       end
       build_table(merged, entries, total);
       for (int i = 0; i < LEAVES; i++) tables[!table_sel][i] = entries[i];
@@ -617,14 +619,14 @@ package rp_tb_pkg;
       best_cycle = -1;
       best_cover = -1;
       for (int j = 0; j < LANES; j++) begin
-        foreach (candidates[j][c]) begin
+        for (int c = 0; c < candidates[j].size(); c++) begin
           for (int side = 0; side < 2; side++) begin
             edge_cycle = side ? boundary_high(j, candidates[j][c]) : boundary_low(j, candidates[j][c]);
             if (edge_cycle > 64'sd100000000000 || edge_cycle < 0) continue;
             covering = 0;
             for (int m = 0; m < LANES; m++) begin
               covered = 0;
-              foreach (candidates[m][d]) begin
+              for (int d = 0; d < candidates[m].size(); d++) begin
                 if (boundary_low(m, candidates[m][d]) <= edge_cycle && edge_cycle <= boundary_high(m, candidates[m][d])) covered = 1;
               end
               if (covered) covering++;
@@ -639,7 +641,7 @@ package rp_tb_pkg;
 
       for (int j = 0; j < LANES; j++) begin
         cut[j] = candidates[j][0];
-        foreach (candidates[j][d]) begin
+        for (int d = 0; d < candidates[j].size(); d++) begin
           if (boundary_low(j, candidates[j][d]) <= best_cycle && best_cycle <= boundary_high(j, candidates[j][d])) begin
             cut[j] = candidates[j][d];
           end

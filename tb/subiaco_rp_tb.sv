@@ -1,9 +1,9 @@
 // Self-checking top-level testbench of subiaco_rp
 module subiaco_rp_tb;
-  import rp_tb_pkg::*;
-
   timeunit 1ns;
   timeprecision 1ps;
+
+  import rp_tb_pkg::*;
 
   localparam int N = LANES;
 
@@ -201,8 +201,6 @@ module subiaco_rp_tb;
   longint window_to;
   longint window_tuples;
   longint window_latency;
-  longint max_latency;
-  longint tuples_out;
   logic [N-1:0] held_valid;
   logic [64*N-1:0] held_key;
   logic [64*N-1:0] held_rid;
@@ -213,8 +211,6 @@ module subiaco_rp_tb;
     window_to = -1;
     window_tuples = 0;
     window_latency = 0;
-    max_latency = 0;
-    tuples_out = 0;
     held_valid = '0;
   end
 
@@ -259,12 +255,10 @@ module subiaco_rp_tb;
             if (latency < TUPLE_LATENCY) begin
               fail($sformatf("cycle %0d lane %0d: latency %0d below %0d", cycle, j, latency, TUPLE_LATENCY));
             end
-            if (latency > max_latency) max_latency = latency;
             if (cycle >= window_from && cycle < window_to) begin
               window_tuples++;
               if (latency > window_latency) window_latency = latency;
             end
-            tuples_out++;
             ref_model.tuples[j].push_back(t);
           end
         end
@@ -303,7 +297,6 @@ module subiaco_rp_tb;
   bit axi_abort;
   longint write_cycle;
   longint bvalid_cycle;
-  longint rvalid_cycle;
   int axi_timeouts;
   int writes_open;
   int reads_open;
@@ -323,7 +316,6 @@ module subiaco_rp_tb;
     axi_abort = 0;
     write_cycle = -1;
     bvalid_cycle = -1;
-    rvalid_cycle = -1;
     axi_timeouts = 0;
     writes_open = 0;
     reads_open = 0;
@@ -473,7 +465,6 @@ module subiaco_rp_tb;
           if (s_axil_rvalid) fail($sformatf("cycle %0d: rvalid before the read address handshake", cycle));
           if (s_axil_arvalid && s_axil_arready) begin
             s_axil_arvalid <= 0;
-            rvalid_cycle = -1;
             master_state = M_RRESP;
             if (request_ready_delay == 0) s_axil_rready <= 1;
           end else if (master_step > 200) begin
@@ -484,7 +475,6 @@ module subiaco_rp_tb;
         end
         M_RRESP: begin
           master_wait++;
-          if (s_axil_rvalid && rvalid_cycle < 0) rvalid_cycle = cycle - 2;
           if (s_axil_rvalid && s_axil_rready) begin
             request_rdata = s_axil_rdata;
             request_resp = s_axil_rresp;
@@ -536,21 +526,130 @@ module subiaco_rp_tb;
     data = request_rdata;
   endtask
 
+  // Helper calls. The body of each helper runs once, in a process of its own, and a caller
+  // waits for it through a request flag. Verilator copies a task into every caller that runs
+  // in a process, and the copies made one test process too large to compile in reasonable time.
+  localparam int CALL_WRITE_REG = 0;
+  localparam int CALL_READ_REG = 1;
+  localparam int CALL_EXPECT_REG = 2;
+  localparam int CALL_SYNC_MARKERS = 3;
+  localparam int CALL_RESET_ALL = 4;
+  localparam int CALL_WAIT_EMPTY = 5;
+  localparam int CALL_WAIT_REBALANCER_IDLE = 6;
+  localparam int CALL_CHECK_STATS = 7;
+  localparam int CALL_CHECKPOINT = 8;
+  localparam int CALL_RUN_FOR = 9;
+  localparam int CALL_RUN_UNTIL_SENT = 10;
+  localparam int CALL_EPOCH_COMMAND = 11;
+  localparam int CALL_EPOCH_TIMER = 12;
+  localparam int CALL_WAIT_SWAPS = 13;
+  localparam int CALL_WAIT_EPOCHS = 14;
+  localparam int CALL_WRITE_CTRL = 15;
+  localparam int CALL_WAIT_SPLIT_ALLOWED = 16;
+  localparam int CALL_SET_KEY_TYPE = 17;
+  localparam int CALL_WRITE_SPLITTER = 18;
+  localparam int CALL_PROBE_MAP = 19;
+  localparam int CALL_EXPECT_RESET_VALUES = 20;
+  localparam int CALL_AFTER_CORE_RESET = 21;
+  localparam int CALL_EXPECT_AXI_READY_BACK = 22;
+  logic [63:0] call_request = '0;
+  logic [63:0] call_done = '0;
+
+  logic [11:0] write_reg_addr;
+  logic [31:0] write_reg_data;
+  logic [1:0] write_reg_expect_resp;
+  logic [11:0] read_reg_addr;
+  logic [31:0] read_reg_data;
+  logic [1:0] read_reg_expect_resp;
+  logic [11:0] expect_reg_addr;
+  logic [31:0] expect_reg_value;
+  string expect_reg_name;
+  int reset_all_length;
+  int wait_empty_limit;
+  int wait_rebalancer_idle_limit;
+  string checkpoint_tag;
+  bit checkpoint_with_stats;
+  longint run_for_cycles;
+  int run_until_sent_limit;
+  bit epoch_command_deferred;
+  int epoch_timer_length;
+  int wait_swaps_count;
+  int wait_swaps_limit;
+  int wait_epochs_count;
+  int wait_epochs_limit;
+  bit write_ctrl_pause;
+  int write_ctrl_key_type;
+  logic [1:0] write_ctrl_expect_resp;
+  int wait_split_allowed_limit;
+  int set_key_type_key_type;
+  int write_splitter_index;
+  logic [63:0] write_splitter_value;
+  bit write_splitter_allowed;
+  bit write_splitter_high_only;
+  bit expect_reset_values_with_stats;
+  string after_core_reset_tag;
+  bit after_core_reset_with_stats;
+
+  task automatic call(int id);
+    call_done[id] = 0;
+    call_request[id] = 1;
+    wait (call_done[id] == 1'b1);
+  endtask
+
   // Register access with an expected response
   task automatic write_reg(input logic [11:0] addr, input logic [31:0] data, input logic [1:0] expect_resp = RESP_OKAY);
+    write_reg_addr = addr;
+    write_reg_data = data;
+    write_reg_expect_resp = expect_resp;
+    call(CALL_WRITE_REG);
+  endtask
+
+  task automatic write_reg_body();
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [1:0] expect_resp;
     logic [1:0] resp;
+    addr = write_reg_addr;
+    data = write_reg_data;
+    expect_resp = write_reg_expect_resp;
     axi_write(addr, data, resp);
     if (resp !== expect_resp) fail($sformatf("cycle %0d: write %h to %h answered %b, expected %b", cycle, data, addr, resp, expect_resp));
   endtask
 
   task automatic read_reg(input logic [11:0] addr, output logic [31:0] data, input logic [1:0] expect_resp = RESP_OKAY);
+    read_reg_addr = addr;
+    read_reg_expect_resp = expect_resp;
+    call(CALL_READ_REG);
+    data = read_reg_data;
+  endtask
+
+  task automatic read_reg_body();
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [1:0] expect_resp;
     logic [1:0] resp;
+    addr = read_reg_addr;
+    expect_resp = read_reg_expect_resp;
     axi_read(addr, data, resp);
     if (resp !== expect_resp) fail($sformatf("cycle %0d: read of %h answered %b, expected %b", cycle, addr, resp, expect_resp));
+    read_reg_data = data;
   endtask
 
   task automatic expect_reg(input logic [11:0] addr, input logic [31:0] value, input string name);
+    expect_reg_addr = addr;
+    expect_reg_value = value;
+    expect_reg_name = name;
+    call(CALL_EXPECT_REG);
+  endtask
+
+  task automatic expect_reg_body();
+    logic [11:0] addr;
+    logic [31:0] value;
+    string name;
     logic [31:0] data;
+    addr = expect_reg_addr;
+    value = expect_reg_value;
+    name = expect_reg_name;
     read_reg(addr, data);
     if (data !== value) fail($sformatf("cycle %0d: %s reads %h, expected %h", cycle, name, data, value));
   endtask
@@ -575,6 +674,10 @@ module subiaco_rp_tb;
   end
 
   task automatic sync_markers();
+    call(CALL_SYNC_MARKERS);
+  endtask
+
+  task automatic sync_markers_body();
     logic [31:0] epoch_count;
     logic [31:0] swap_count;
     logic [31:0] low;
@@ -596,7 +699,6 @@ module subiaco_rp_tb;
       end else if (timer_gap > 0) begin
         e.source = FROM_NEXT_TIMER;
       end
-      e.cut_cycle = -1;
       e.low = (e.reference_edge >= 0 && e.source == FROM_COMMAND) ? e.reference_edge - 4 : last_sync_cycle - 64;
       e.high = cycle + 16;
       e.total = -1;
@@ -700,7 +802,14 @@ module subiaco_rp_tb;
   endtask
 
   task automatic reset_all(int length = 40);
+    reset_all_length = length;
+    call(CALL_RESET_ALL);
+  endtask
+
+  task automatic reset_all_body();
+    int length;
     longint took;
+    length = reset_all_length;
     @(negedge clk);
     rst_n = 0;
     axi_rst_n = 0;
@@ -735,8 +844,15 @@ module subiaco_rp_tb;
   endtask
 
   task automatic wait_empty(int limit = 20000);
+    wait_empty_limit = limit;
+    call(CALL_WAIT_EMPTY);
+  endtask
+
+  task automatic wait_empty_body();
+    int limit;
     longint start;
     int open;
+    limit = wait_empty_limit;
     start = cycle;
     forever begin
       open = 0;
@@ -751,8 +867,15 @@ module subiaco_rp_tb;
   endtask
 
   task automatic wait_rebalancer_idle(int limit = 8000);
+    wait_rebalancer_idle_limit = limit;
+    call(CALL_WAIT_REBALANCER_IDLE);
+  endtask
+
+  task automatic wait_rebalancer_idle_body();
+    int limit;
     logic [31:0] status;
     longint start;
+    limit = wait_rebalancer_idle_limit;
     start = cycle;
     forever begin
       read_reg(REG_STATUS, status);
@@ -765,6 +888,10 @@ module subiaco_rp_tb;
   endtask
 
   task automatic check_stats();
+    call(CALL_CHECK_STATS);
+  endtask
+
+  task automatic check_stats_body();
     logic [31:0] low;
     logic [31:0] high;
     longint unsigned expected;
@@ -786,9 +913,19 @@ module subiaco_rp_tb;
 
   // Quiet point: every tuple out, rebalancer idle, reference caught up, registers compared
   task automatic checkpoint(string tag, bit with_stats = 0);
+    checkpoint_tag = tag;
+    checkpoint_with_stats = with_stats;
+    call(CALL_CHECKPOINT);
+  endtask
+
+  task automatic checkpoint_body();
+    string tag;
+    bit with_stats;
     logic [31:0] status;
     logic [31:0] data;
     logic [31:0] high;
+    tag = checkpoint_tag;
+    with_stats = checkpoint_with_stats;
     wait_empty();
     wait_rebalancer_idle();
     wait_clk(40);
@@ -813,14 +950,28 @@ module subiaco_rp_tb;
 
   // Run while following the markers
   task automatic run_for(longint cycles);
+    run_for_cycles = cycles;
+    call(CALL_RUN_FOR);
+  endtask
+
+  task automatic run_for_body();
+    longint cycles;
     longint stop;
+    cycles = run_for_cycles;
     stop = cycle + cycles;
     while (cycle < stop) sync_markers();
   endtask
 
   task automatic run_until_sent(int limit = 40000);
+    run_until_sent_limit = limit;
+    call(CALL_RUN_UNTIL_SENT);
+  endtask
+
+  task automatic run_until_sent_body();
+    int limit;
     longint start;
     int open;
+    limit = run_until_sent_limit;
     start = cycle;
     forever begin
       open = 0;
@@ -835,7 +986,14 @@ module subiaco_rp_tb;
   endtask
 
   task automatic epoch_command(bit deferred = 0);
+    epoch_command_deferred = deferred;
+    call(CALL_EPOCH_COMMAND);
+  endtask
+
+  task automatic epoch_command_body();
+    bit deferred;
     logic [31:0] status;
+    deferred = epoch_command_deferred;
     write_reg(REG_EPOCH_CMD, 32'h1);
     if (!deferred) begin
       source_queue.push_back(FROM_COMMAND);
@@ -844,7 +1002,14 @@ module subiaco_rp_tb;
   endtask
 
   task automatic epoch_timer(int length);
+    epoch_timer_length = length;
+    call(CALL_EPOCH_TIMER);
+  endtask
+
+  task automatic epoch_timer_body();
+    int length;
     longint effective;
+    length = epoch_timer_length;
     effective = (length < EPOCH_LEN_FLOOR) ? EPOCH_LEN_FLOOR : length;
     write_reg(REG_EPOCH_LEN, 32'(length));
     if (length == 0) begin
@@ -857,7 +1022,17 @@ module subiaco_rp_tb;
   endtask
 
   task automatic wait_swaps(int count, int limit = 4000);
+    wait_swaps_count = count;
+    wait_swaps_limit = limit;
+    call(CALL_WAIT_SWAPS);
+  endtask
+
+  task automatic wait_swaps_body();
+    int count;
+    int limit;
     longint start;
+    count = wait_swaps_count;
+    limit = wait_swaps_limit;
     start = cycle;
     while (swaps_seen < count) begin
       sync_markers();
@@ -869,7 +1044,17 @@ module subiaco_rp_tb;
   endtask
 
   task automatic wait_epochs(int count, int limit = 4000);
+    wait_epochs_count = count;
+    wait_epochs_limit = limit;
+    call(CALL_WAIT_EPOCHS);
+  endtask
+
+  task automatic wait_epochs_body();
+    int count;
+    int limit;
     longint start;
+    count = wait_epochs_count;
+    limit = wait_epochs_limit;
     start = cycle;
     while (epochs_seen < count) begin
       sync_markers();
@@ -885,13 +1070,33 @@ module subiaco_rp_tb;
   initial ctrl_value = 0;
 
   task automatic write_ctrl(bit pause, int key_type, logic [1:0] expect_resp = RESP_OKAY);
+    write_ctrl_pause = pause;
+    write_ctrl_key_type = key_type;
+    write_ctrl_expect_resp = expect_resp;
+    call(CALL_WRITE_CTRL);
+  endtask
+
+  task automatic write_ctrl_body();
+    bit pause;
+    int key_type;
+    logic [1:0] expect_resp;
+    pause = write_ctrl_pause;
+    key_type = write_ctrl_key_type;
+    expect_resp = write_ctrl_expect_resp;
     ctrl_value = {29'b0, 2'(key_type), pause};
     write_reg(REG_CTRL, ctrl_value, expect_resp);
   endtask
 
   task automatic wait_split_allowed(int limit = 2000);
+    wait_split_allowed_limit = limit;
+    call(CALL_WAIT_SPLIT_ALLOWED);
+  endtask
+
+  task automatic wait_split_allowed_body();
+    int limit;
     logic [31:0] status;
     longint start;
+    limit = wait_split_allowed_limit;
     start = cycle;
     forever begin
       read_reg(REG_STATUS, status);
@@ -905,6 +1110,13 @@ module subiaco_rp_tb;
 
   // Key type change at a quiet point, paused and empty
   task automatic set_key_type(int key_type);
+    set_key_type_key_type = key_type;
+    call(CALL_SET_KEY_TYPE);
+  endtask
+
+  task automatic set_key_type_body();
+    int key_type;
+    key_type = set_key_type_key_type;
     checkpoint($sformatf("before key type %0d", key_type));
     write_ctrl(1, ref_model.key_type);
     wait_split_allowed();
@@ -918,6 +1130,22 @@ module subiaco_rp_tb;
   initial split_refused = 0;
 
   task automatic write_splitter(int index, logic [63:0] value, bit allowed, bit high_only = 0);
+    write_splitter_index = index;
+    write_splitter_value = value;
+    write_splitter_allowed = allowed;
+    write_splitter_high_only = high_only;
+    call(CALL_WRITE_SPLITTER);
+  endtask
+
+  task automatic write_splitter_body();
+    int index;
+    logic [63:0] value;
+    bit allowed;
+    bit high_only;
+    index = write_splitter_index;
+    value = write_splitter_value;
+    allowed = write_splitter_allowed;
+    high_only = write_splitter_high_only;
     if (!high_only) begin
       write_reg(REG_SPLIT_INDEX, 32'(index));
       write_reg(REG_SPLIT_DATA_LO, value[31:0]);
@@ -956,6 +1184,10 @@ module subiaco_rp_tb;
 
   // One tuple of every leaf on every lane, so that the active map shows in the outputs
   task automatic probe_map();
+    call(CALL_PROBE_MAP);
+  endtask
+
+  task automatic probe_map_body();
     for (int j = 0; j < N; j++) begin
       for (int i = 0; i < LEAVES; i++) key_queue[j].push_back(key_for_leaf((i + 64 * j) % LEAVES));
     end
@@ -991,6 +1223,168 @@ module subiaco_rp_tb;
   endtask
 
   `include "tb/subiaco_rp_tb_tests.svh"
+
+  // Helper processes
+  initial forever begin
+    wait (call_request[CALL_WRITE_REG]);
+    call_request[CALL_WRITE_REG] = 0;
+    write_reg_body();
+    call_done[CALL_WRITE_REG] = 1;
+  end
+
+  initial forever begin
+    wait (call_request[CALL_READ_REG]);
+    call_request[CALL_READ_REG] = 0;
+    read_reg_body();
+    call_done[CALL_READ_REG] = 1;
+  end
+
+  initial forever begin
+    wait (call_request[CALL_EXPECT_REG]);
+    call_request[CALL_EXPECT_REG] = 0;
+    expect_reg_body();
+    call_done[CALL_EXPECT_REG] = 1;
+  end
+
+  initial forever begin
+    wait (call_request[CALL_SYNC_MARKERS]);
+    call_request[CALL_SYNC_MARKERS] = 0;
+    sync_markers_body();
+    call_done[CALL_SYNC_MARKERS] = 1;
+  end
+
+  initial forever begin
+    wait (call_request[CALL_RESET_ALL]);
+    call_request[CALL_RESET_ALL] = 0;
+    reset_all_body();
+    call_done[CALL_RESET_ALL] = 1;
+  end
+
+  initial forever begin
+    wait (call_request[CALL_WAIT_EMPTY]);
+    call_request[CALL_WAIT_EMPTY] = 0;
+    wait_empty_body();
+    call_done[CALL_WAIT_EMPTY] = 1;
+  end
+
+  initial forever begin
+    wait (call_request[CALL_WAIT_REBALANCER_IDLE]);
+    call_request[CALL_WAIT_REBALANCER_IDLE] = 0;
+    wait_rebalancer_idle_body();
+    call_done[CALL_WAIT_REBALANCER_IDLE] = 1;
+  end
+
+  initial forever begin
+    wait (call_request[CALL_CHECK_STATS]);
+    call_request[CALL_CHECK_STATS] = 0;
+    check_stats_body();
+    call_done[CALL_CHECK_STATS] = 1;
+  end
+
+  initial forever begin
+    wait (call_request[CALL_CHECKPOINT]);
+    call_request[CALL_CHECKPOINT] = 0;
+    checkpoint_body();
+    call_done[CALL_CHECKPOINT] = 1;
+  end
+
+  initial forever begin
+    wait (call_request[CALL_RUN_FOR]);
+    call_request[CALL_RUN_FOR] = 0;
+    run_for_body();
+    call_done[CALL_RUN_FOR] = 1;
+  end
+
+  initial forever begin
+    wait (call_request[CALL_RUN_UNTIL_SENT]);
+    call_request[CALL_RUN_UNTIL_SENT] = 0;
+    run_until_sent_body();
+    call_done[CALL_RUN_UNTIL_SENT] = 1;
+  end
+
+  initial forever begin
+    wait (call_request[CALL_EPOCH_COMMAND]);
+    call_request[CALL_EPOCH_COMMAND] = 0;
+    epoch_command_body();
+    call_done[CALL_EPOCH_COMMAND] = 1;
+  end
+
+  initial forever begin
+    wait (call_request[CALL_EPOCH_TIMER]);
+    call_request[CALL_EPOCH_TIMER] = 0;
+    epoch_timer_body();
+    call_done[CALL_EPOCH_TIMER] = 1;
+  end
+
+  initial forever begin
+    wait (call_request[CALL_WAIT_SWAPS]);
+    call_request[CALL_WAIT_SWAPS] = 0;
+    wait_swaps_body();
+    call_done[CALL_WAIT_SWAPS] = 1;
+  end
+
+  initial forever begin
+    wait (call_request[CALL_WAIT_EPOCHS]);
+    call_request[CALL_WAIT_EPOCHS] = 0;
+    wait_epochs_body();
+    call_done[CALL_WAIT_EPOCHS] = 1;
+  end
+
+  initial forever begin
+    wait (call_request[CALL_WRITE_CTRL]);
+    call_request[CALL_WRITE_CTRL] = 0;
+    write_ctrl_body();
+    call_done[CALL_WRITE_CTRL] = 1;
+  end
+
+  initial forever begin
+    wait (call_request[CALL_WAIT_SPLIT_ALLOWED]);
+    call_request[CALL_WAIT_SPLIT_ALLOWED] = 0;
+    wait_split_allowed_body();
+    call_done[CALL_WAIT_SPLIT_ALLOWED] = 1;
+  end
+
+  initial forever begin
+    wait (call_request[CALL_SET_KEY_TYPE]);
+    call_request[CALL_SET_KEY_TYPE] = 0;
+    set_key_type_body();
+    call_done[CALL_SET_KEY_TYPE] = 1;
+  end
+
+  initial forever begin
+    wait (call_request[CALL_WRITE_SPLITTER]);
+    call_request[CALL_WRITE_SPLITTER] = 0;
+    write_splitter_body();
+    call_done[CALL_WRITE_SPLITTER] = 1;
+  end
+
+  initial forever begin
+    wait (call_request[CALL_PROBE_MAP]);
+    call_request[CALL_PROBE_MAP] = 0;
+    probe_map_body();
+    call_done[CALL_PROBE_MAP] = 1;
+  end
+
+  initial forever begin
+    wait (call_request[CALL_EXPECT_RESET_VALUES]);
+    call_request[CALL_EXPECT_RESET_VALUES] = 0;
+    expect_reset_values_body();
+    call_done[CALL_EXPECT_RESET_VALUES] = 1;
+  end
+
+  initial forever begin
+    wait (call_request[CALL_AFTER_CORE_RESET]);
+    call_request[CALL_AFTER_CORE_RESET] = 0;
+    after_core_reset_body();
+    call_done[CALL_AFTER_CORE_RESET] = 1;
+  end
+
+  initial forever begin
+    wait (call_request[CALL_EXPECT_AXI_READY_BACK]);
+    call_request[CALL_EXPECT_AXI_READY_BACK] = 0;
+    expect_axi_ready_back_body();
+    call_done[CALL_EXPECT_AXI_READY_BACK] = 1;
+  end
 
   // Test selection
   initial begin

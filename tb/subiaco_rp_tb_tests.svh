@@ -600,7 +600,14 @@
 
   // Register values after rst_n
   task automatic expect_reset_values(bit with_stats = 1);
+    expect_reset_values_with_stats = with_stats;
+    call(CALL_EXPECT_RESET_VALUES);
+  endtask
+
+  task automatic expect_reset_values_body();
+    bit with_stats;
     logic [31:0] data;
+    with_stats = expect_reset_values_with_stats;
     expect_reg(REG_CTRL, 32'h0, "CTRL");
     expect_reg(REG_EPOCH_LEN, 32'h0, "EPOCH_LEN");
     expect_reg(REG_EPOCH_COUNT, 32'h0, "EPOCH_COUNT");
@@ -635,6 +642,10 @@
 
   // AXI4-Lite outputs back within A_RELEASE edges of the release
   task automatic expect_axi_ready_back();
+    call(CALL_EXPECT_AXI_READY_BACK);
+  endtask
+
+  task automatic expect_axi_ready_back_body();
     int edges;
     edges = 0;
     while (!(s_axil_awready === 1'b1 && s_axil_wready === 1'b1 && s_axil_arready === 1'b1)) begin
@@ -649,10 +660,20 @@
 
   // After rst_n: ID at once, SLVERR hold_end initialization, then reset values and tuples
   task automatic after_core_reset(string tag, bit with_stats = 1);
+    after_core_reset_tag = tag;
+    after_core_reset_with_stats = with_stats;
+    call(CALL_AFTER_CORE_RESET);
+  endtask
+
+  task automatic after_core_reset_body();
+    string tag;
+    bit with_stats;
     logic [31:0] data;
     logic [1:0] resp;
     longint released;
     longint took;
+    tag = after_core_reset_tag;
+    with_stats = after_core_reset_with_stats;
     released = cycle;
     tin_ready_rise = -1;
     watch_tin_ready = 1;
