@@ -36,8 +36,9 @@ general draw (83%, bar 85%) and pass the control draw. The runs took 6 minutes a
    * - ``subiaco_rp``
      - ``rp_regs.sv:295``, ``split_toggle`` stuck at 1, so only the first splitter write reaches
        the lanes
-     - the ``keys`` run programs 511 splitters and checks 1,024 keys, yet passes; its expected
-       partitions after programming need checking against the model's leaves
+     - not understood yet: copies of ``rp_regs.sv`` with the toggle's next value tied to 1 and to 0,
+       built by hand, both fail the ``keys`` run at its programmed splitters (checkout 588d702),
+       so the sign-off check's mutant must differ from both
    * - ``subiaco_rp``
      - ``rp_search.sv:71``, a byte-equal term stuck at 1 in lane 0, level 6
      - keys that equal a level-6 splitter in their upper bytes, in lane 0
