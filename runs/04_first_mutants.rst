@@ -56,3 +56,11 @@ general draw (83%, bar 85%) and pass the control draw. The runs took 6 minutes a
      - float keys that differ in their low bits, against programmed splitters
 
 These stay open in ``signoff/pending`` until the bench has the tests in the right-hand column.
+
+One attempt followed. Keys at and just below all 511 uniform splitters in every lane did not catch
+the ``rp_splitters.sv:33`` survivor, because that mutant sits on the write-data side of the node's
+multiplexer (a programmed splitter's bit 2 held at 1), and the programmed value of that node
+already has bit 2 set. The lane's count fell to 24 of 30 in that run, with a byte-compare mutant in
+``rp_search.sv:67`` surviving that the run before had caught, so the change was reverted. A second
+programmed tree with the complement values is the next test for the write-data survivors.
+
