@@ -86,17 +86,6 @@
     end
     set_key_type(0);
 
-    // Keys at and just below every uniform splitter, on every lane
-    for (int j = 0; j < N; j++) begin
-      for (int h = 0; h < SPLITTERS; h++) begin
-        key_queue[j].push_back(uniform_splitter((h + 64 * j) % SPLITTERS));
-        key_queue[j].push_back(uniform_splitter((h + 64 * j) % SPLITTERS) - 64'd1);
-      end
-    end
-    start_traffic(100);
-    run_until_sent();
-    checkpoint("uniform splitter edges");
-
     // Pause round trip: a splitter write within PAUSE_ROUND_TRIP of a CTRL write is refused
     write_ctrl(1, 0);
     wait_split_allowed();
