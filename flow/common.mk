@@ -41,6 +41,36 @@ export SCAN_ENABLE_BUFFER = BUFx6f_ASAP7_75t_R
 export SCAN_ENABLE_TRUNK_BUFFER = BUFx12f_ASAP7_75t_R
 export SCAN_AVOID_LAST = *sync*
 
+# After the clock tree, chains are taken in bands of clock arrival (ps)
+export SCAN_LATENCY_BAND = 20
+
 # Placement
-export DONT_BUFFER_PORTS = 1
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
 export SKIP_REPORT_METRICS = 1
+
+# Clock tree
+# One tree of RVT and LVT buffers. Macros' clock pins (SRAMs, hardened lanes) join it after it is
+# built, each at the lead that its level sets in MACRO_CLOCK_LEAD.
+# CTS_TOOL_ARGS carries the place-and-route tool's own limits on the tree.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export CTS_BUFFERS = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R \
+	BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUFFERS)} $(CTS_TOOL_ARGS)
+export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
+export MACRO_CLOCK_REPEAT = 60
+# LVT like the tree's buffers, so that a delay chain scales with the tree between corners
+export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_L
+
+# Port delays follow the tree, so the flow's own repair after the tree would time them against
+# the ideal clock. cts.tcl sources the SDC again and repairs.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PROJECT_SDC = $(SDC_FILE)
+
+# Repair after the tree and at global route
+# Both corners are read from the clock tree on, and placement keeps to the slow one. Every SRAM
+# input needs 50 ps of hold at both corners.
+ifeq ($(LAYOUT_STAGE),route)
+export CORNERS = slow fast
+endif
+export HOLD_SLACK_MARGIN = 10

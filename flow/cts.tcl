@@ -1,5 +1,6 @@
 # After the clock tree: SRAM clocks, constraints against the tree, repair at both corners
 
+source $::env(FLOW_DIR)/clock_latency.tcl
 set block [ord::get_db_block]
 
 # Free-running nets of the tree, from each clock port down to the clock gates and registers
@@ -46,20 +47,24 @@ proc slow_arrival { pin } {
   return [expr { ($early + $late) / 2 }]
 }
 
-# Of the taps within 25 um that are not late, the one closest in time; else the nearest tap that
-# is not late. A late SRAM clock costs hold buffers on every SRAM input.
-proc pick_tap { taps target x y } {
+# Delay of a macro's clock feed before it is built: its buffer, then repeaters along the wire
+proc feed_estimate { distance } {
+  return [expr { 30 + 0.5 * $distance }]
+}
+
+# The tap whose feed arrives latest without being late, with 0.2 ps counted for each um of feed;
+# else the one whose feed arrives earliest. A late macro clock costs hold buffers on every input.
+proc pick_tap { taps aim x y } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set best ""
   foreach tap $taps {
     lassign $tap net arrival tap_x tap_y
     set distance [expr { (abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu) }]
-    if { $arrival > $target + 5 } {
-      set cost [expr { 1e6 + $arrival }]
-    } elseif { $distance <= 25 } {
-      set cost [expr { $target - $arrival }]
+    set feed [expr { $arrival + [feed_estimate $distance] }]
+    if { $feed > $aim + 5 } {
+      set cost [expr { 1e6 + $feed }]
     } else {
-      set cost [expr { 1e3 + $distance }]
+      set cost [expr { $aim - $feed + 0.2 * $distance }]
     }
     if { $best == "" || $cost < $best_cost } {
       set best $tap
@@ -85,7 +90,7 @@ foreach entry $tree_nets {
   }
 }
 
-set aim [expr { [mean_clock_arrival clk slow] - $::env(MACRO_CLOCK_LEAD) }]
+set aim [expr { [mean_register_latency clk slow] - $::env(MACRO_CLOCK_LEAD) }]
 set dbu [$block getDbUnitsPerMicron]
 set macros {}
 foreach pin $::macro_clock_pins {
@@ -96,36 +101,69 @@ dict for {inst mterms} $macros {
   set box [$first getBBox]
   set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
   set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-
-  # First pass counts 30 ps for the buffer and its wire
-  lassign [pick_tap $taps [expr { $aim - 30 }] $x $y] net arrival tap_x tap_y
-  set pins {}
+  lassign [pick_tap $taps $aim $x $y] net arrival tap_x tap_y
+  set loads {}
   foreach mterm $mterms {
     [$inst getITerm $mterm] connect $net
-    lappend pins [get_pins [$inst getName]/[$mterm getName]]
+    lappend loads [get_pins [$inst getName]/[$mterm getName]]
   }
-  set name [string map {. _ [ _ ] _ \\ {}} [$inst getName]]
-  insert_buffer -buffer_cell $::env(MACRO_CLOCK_BUFFER) -load_pins $pins \
-    -location [list [expr { $tap_x / double($dbu) }] [expr { $tap_y / double($dbu) }]] \
-    -buffer_name ${name}_clock_buffer -net_name ${name}_clock
+  set pins $loads
 
-  # Second pass with the delay as built
-  set buffer ""
-  foreach iterm [[$first getNet] getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set buffer [$iterm getInst]
-    }
+  # Feed buffer at the tap, and repeaters every MACRO_CLOCK_REPEAT um on the way to the pins,
+  # inserted from the pins back
+  set run_x [expr { ($x - $tap_x) / double($dbu) }]
+  set run_y [expr { ($y - $tap_y) / double($dbu) }]
+  set length [expr { abs($run_x) + abs($run_y) }]
+  set repeaters [expr { int($length / $::env(MACRO_CLOCK_REPEAT)) }]
+  set name [string map {. _ [ _ ] _ \\ {}} [$inst getName]]
+  for { set index $repeaters } { $index >= 0 } { incr index -1 } {
+    set along [expr { $index * $::env(MACRO_CLOCK_REPEAT) }]
+    set step_x [expr { min($along, abs($run_x)) * ($run_x < 0 ? -1 : 1) }]
+    set step_y [expr { max(0, $along - abs($run_x)) * ($run_y < 0 ? -1 : 1) }]
+    set location [list [expr { $tap_x / double($dbu) + $step_x }] [expr { $tap_y / double($dbu) + $step_y }]]
+    insert_buffer -buffer_cell $::env(MACRO_CLOCK_BUFFER) -load_pins $loads -location $location \
+      -buffer_name ${name}_clock_buffer_$index -net_name ${name}_clock_$index
+    set loads [get_pins ${name}_clock_buffer_$index/A]
   }
   estimate_parasitics -placement
   set delay [expr { [slow_arrival [lindex $pins 0]] - $arrival }]
-  lassign [pick_tap $taps [expr { $aim - $delay }] $x $y] net arrival tap_x tap_y
-  set input [$buffer findITerm A]
-  $input disconnect
-  $input connect $net
-  $buffer setLocation $tap_x $tap_y
   utl::info FLW 953 "[$inst getName] clocked from [$net getName] at [format %.1f $arrival] ps,\
-    [format %.1f $delay] ps more through its buffer and wire, aim [format %.1f $aim] ps."
+    [format %.1f $delay] ps more through [expr { $repeaters + 1 }] buffer(s) over [format %.0f $length] um,\
+    aim [format %.1f $aim] ps."
 }
+detailed_placement
+
+# Clock balance
+# Each clock named in CLOCK_BALANCE as CLOCK:REFERENCE gets a delay chain at its port, so that its
+# registers' mean latency comes within 15 ps of the reference's at the slow corner. Paths between
+# the two are single-cycle paths of the faster clock.
+if { [info exists ::env(CLOCK_BALANCE)] } {
+  foreach pair $::env(CLOCK_BALANCE) {
+    lassign [split $pair :] clock reference
+    set target [mean_register_latency $reference slow]
+    set bterm [$block findBTerm $clock]
+    set box [$bterm getBBox]
+    set location [list [expr { [$box xMin] / double($dbu) + 2 }] [expr { [$box yMin] / double($dbu) }]]
+    set count 0
+    set latency [mean_register_latency $clock slow]
+    while { $target - $latency > 15 } {
+      set loads {}
+      foreach iterm [[$bterm getNet] getITerms] {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+      insert_buffer -buffer_cell $::env(CLOCK_DELAY_BUFFER) -load_pins $loads -location $location \
+        -buffer_name ${clock}_delay_buffer_$count -net_name ${clock}_delay_$count
+      incr count
+      estimate_parasitics -placement
+      set latency [mean_register_latency $clock slow]
+    }
+    utl::info FLW 954 "$clock: $count delay buffer(s), mean register latency [format %.1f $latency] ps\
+      against [format %.1f $target] ps of $reference."
+  }
+  detailed_placement
+}
+
+source $::env(FLOW_DIR)/scan_restitch.tcl
 detailed_placement
 
 # Setup and hold repair

@@ -29,4 +29,4 @@ foreach pin $::macro_clock_pins {
   lassign $pin inst mterm net_name
   [$inst getITerm $mterm] disconnect
 }
-utl::info FLW 951 "Took [llength $::macro_clock_pins] SRAM clock pins off the clock nets for the tree."
+utl::info FLW 951 "Took [llength $::macro_clock_pins] macro clock pins off the clock nets for the tree."

@@ -100,7 +100,7 @@ while { [llength $loads] > $fanout } {
   set group_index 0
   foreach group [split_loads $loads $fanout] {
     set name "scan_enable_l${level}_$group_index"
-    set inst [odb::dbInst_create $block [expr { $level == 0 ? $leaf_buffer : $trunk_buffer }] $name]
+    set inst [odb::dbInst_create $block [expr { $level == 0 ? $leaf_buffer : $trunk_buffer }] ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     set x 0
     set y 0
@@ -125,7 +125,7 @@ while { [llength $loads] > $fanout } {
 
 # The port's driver is weak and far from the trunk, so a root buffer sits at the port
 set box [[$block findBTerm $::env(SCAN_ENABLE_PORT)] getBBox]
-set root [odb::dbInst_create $block $trunk_buffer scan_enable_root]
+set root [odb::dbInst_create $block $trunk_buffer scan_enable_root_buffer]
 set net [odb::dbNet_create $block scan_enable_root]
 foreach load $loads {
   [lindex $load 0] disconnect

@@ -1,6 +1,7 @@
 # Timing, clock tree and area of one stage after placement, at the one corner that the session reads
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/clock_latency.tcl
 load_design $::env(STAGE_ODB) $::env(STAGE_SDC)
 
 # The level's own constraints against the built tree, as sign-off reads them
@@ -39,18 +40,17 @@ report_clock_skew -hold -digits 1
 report_clock_latency -digits 1
 
 # Register latencies, midway between early and late, without the clock gates and SRAMs
-set latencies {}
-dict for {pin latency} [lindex [::clock_arrival::sinks clk] 1] {
-  if { ![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock] } {
-    lappend latencies $latency
-  }
+foreach clock [all_clocks] {
+  set name [get_full_name $clock]
+  set latencies [register_clock_arrivals $name]
+  set earliest [tcl::mathfunc::min {*}$latencies]
+  set latest [tcl::mathfunc::max {*}$latencies]
+  puts "$name registers [llength $latencies], latency min [format %.1f $earliest] mean\
+    [format %.1f [mean_register_latency $name]] max [format %.1f $latest],\
+    spread [format %.1f [expr { $latest - $earliest }]]"
 }
-set earliest [tcl::mathfunc::min {*}$latencies]
-set latest [tcl::mathfunc::max {*}$latencies]
-puts "registers [llength $latencies], latency min [format %.1f $earliest] mean\
-  [format %.1f [mean_clock_arrival clk]] max [format %.1f $latest], spread [format %.1f [expr { $latest - $earliest }]]"
 
-# SRAM clock pins against the registers' mean
+# Macro clock pins
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
@@ -66,9 +66,9 @@ foreach inst [$block getInsts] {
     }
     with_output_to_variable text { report_arrival -digits 1 $pin }
     if { [regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] } {
-      puts "SRAM clock [get_full_name $pin] early $early late $late"
+      puts "macro clock [get_full_name $pin] early $early late $late"
     } else {
-      puts "SRAM clock [get_full_name $pin] has no rising clock arrival"
+      puts "macro clock [get_full_name $pin] has no rising clock arrival"
     }
   }
 }

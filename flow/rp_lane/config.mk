@@ -25,26 +25,8 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_enable_tree.tcl
 
-# Clock tree
-# One tree of RVT and LVT buffers, with the SRAMs' clock pins joined to it after it is built.
-# CTS_TOOL_ARGS carries the place-and-route tool's own limits on the tree.
-export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
-export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
-export CTS_BUFFERS = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R \
-	BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUFFERS)} $(CTS_TOOL_ARGS)
-export MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
+# Clock tree: SRAM clocks lead the registers
 export MACRO_CLOCK_LEAD = 80
 
-# Port delays follow the tree, so the flow's own repair after the tree would time them against
-# the ideal clock. cts.tcl sources the SDC again and repairs.
-export SKIP_CTS_REPAIR_TIMING = 1
-export PROJECT_SDC = $(SDC_FILE)
-
-# Repair after the tree and at global route
-# Both corners are read from the clock tree on, and placement keeps to the slow one. Every SRAM
-# input needs 50 ps of hold at both corners.
-ifeq ($(LAYOUT_STAGE),route)
-export CORNERS = slow fast
-endif
-export HOLD_SLACK_MARGIN = 10
+# Final stage: the merge finds no layout for the SRAM models
+export GDS_ALLOW_EMPTY = fake.*
