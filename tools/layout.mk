@@ -11,8 +11,8 @@ LANE_NETLIST ?= $(LAYOUT_ROOT)/build/rp_lane/synth/synth.v
 LANE_SDC ?= $(LAYOUT_ROOT)/build/rp_lane/synth/synth.sdc
 TOP_NETLIST ?= $(LAYOUT_ROOT)/build/subiaco_rp/synth/synth.v
 TOP_SDC ?= $(LAYOUT_ROOT)/build/subiaco_rp/synth/synth.sdc
-LANE_ABSTRACT_LEF = $(LAYOUT_ROOT)/build/rp_lane/abstract/rp_lane.lef
-LANE_ABSTRACT_LIB = $(LAYOUT_ROOT)/build/rp_lane/abstract/rp_lane_slow.lib
+LANE_VIEWS = $(LAYOUT_ROOT)/build/rp_lane/views
+LANE_ABSTRACT_LEF = $(LANE_VIEWS)/rp_lane.lef
 
 LAYOUT_PLATFORM = $(LAYOUT_ROOT)/build/platform/asap7_rvt_lvt
 LAYOUT_SOURCES = $(wildcard $(LAYOUT_ROOT)/flow/*.mk $(LAYOUT_ROOT)/flow/*.tcl $(LAYOUT_ROOT)/scripts/outline.py)
@@ -40,11 +40,13 @@ define layout_level
 	cp $(call layout_results,$(1))/2_floorplan.odb.def $(LAYOUT_ROOT)/build/$(1)/floorplan.def
 endef
 
-layout_image = QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(LAYOUT_ROOT)/build/$(1)/placed.def \
-	IMAGE_PNG=$(LAYOUT_ROOT)/doc/images/$(1)_placed.png \
+# $(call layout_image,LEVEL,EXTRA_LEFS,placed|routed)
+layout_image = QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(LAYOUT_ROOT)/build/$(1)/$(if $(filter placed,$(3)),placed.def,layout/final.def) \
+	IMAGE_PNG=$(LAYOUT_ROOT)/doc/images/$(1)_$(3).png IMAGE_ROUTING=$(if $(filter placed,$(3)),0,1) \
 	IMAGE_LEFS="$(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(LAYOUT_PLATFORM)/lef/asap7sc7p5t_*.lef) \
 	$(wildcard $(LAYOUT_PLATFORM)/lef/fake*.lef) $(2)" \
-	$(LAYOUT_VIEWER) -gui -threads $(LAYOUT_THREADS) -no_splash $(LAYOUT_ROOT)/flow/image.tcl
+	$(LAYOUT_VIEWER) -gui -threads $(LAYOUT_THREADS) -no_splash $(LAYOUT_ROOT)/flow/image.tcl && \
+	test -s $(LAYOUT_ROOT)/doc/images/$(1)_$(3).png
 
 # Lane
 .PHONY: place-rp_lane
@@ -58,11 +60,7 @@ $(LAYOUT_ROOT)/build/rp_lane/outline.mk: $(LANE_NETLIST) $(LAYOUT_ROOT)/flow/com
 $(LAYOUT_ROOT)/build/rp_lane/placed.def: $(LAYOUT_ROOT)/build/rp_lane/outline.mk $(LANE_NETLIST) $(LANE_SDC) \
 		$(LAYOUT_SOURCES) $(wildcard $(LAYOUT_ROOT)/flow/rp_lane/*)
 	$(call layout_level,rp_lane,$(LANE_NETLIST),$(LANE_SDC))
-	mkdir -p $(dir $(LANE_ABSTRACT_LEF))
-	$(call layout_flow,rp_lane,$(LANE_NETLIST),$(LANE_SDC),run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/abstract.tcl \
-		RUN_LOG_NAME_STEM=abstract SDC_DRIVERS=0 \
-		ABSTRACT_LEF=$(LANE_ABSTRACT_LEF) ABSTRACT_LIB=$(LANE_ABSTRACT_LIB))
-	$(call layout_image,rp_lane,)
+	$(call layout_image,rp_lane,,placed)
 
 # Top
 .PHONY: place-subiaco_rp
@@ -73,55 +71,91 @@ $(LAYOUT_ROOT)/build/subiaco_rp/outline.mk: $(LANE_ABSTRACT_LEF) $(LAYOUT_ROOT)/
 	python3 $(LAYOUT_ROOT)/scripts/outline.py subiaco_rp $(LANE_ABSTRACT_LEF) > $@.new
 	mv $@.new $@
 
-$(LANE_ABSTRACT_LEF): $(LAYOUT_ROOT)/build/rp_lane/placed.def
-
 $(LAYOUT_ROOT)/build/subiaco_rp/placed.def: $(LAYOUT_ROOT)/build/subiaco_rp/outline.mk $(TOP_NETLIST) $(TOP_SDC) \
-		$(LANE_ABSTRACT_LEF) $(LAYOUT_SOURCES) $(wildcard $(LAYOUT_ROOT)/flow/subiaco_rp/*)
+		$(LANE_ABSTRACT_LEF) $(LANE_VIEWS)/rp_lane_ss.lib $(LAYOUT_SOURCES) $(wildcard $(LAYOUT_ROOT)/flow/subiaco_rp/*)
 	$(call layout_level,subiaco_rp,$(TOP_NETLIST),$(TOP_SDC))
-	$(call layout_image,subiaco_rp,$(LANE_ABSTRACT_LEF))
+	$(call layout_image,subiaco_rp,$(LANE_ABSTRACT_LEF),placed)
 
 .PHONY: place
 place: place-rp_lane place-subiaco_rp
 
-# Clock tree, global route and detailed route of the lane, each stage reported at the slow corner
-# (setup) and the fast corner (hold) in a session of its own
-LANE_REPORTS = $(LAYOUT_ROOT)/build/rp_lane/reports
-LANE_RESULTS = $(call layout_results,rp_lane)
-
+# Clock tree, global route, detailed route and final stage of each level. Each stage is reported
+# at the slow corner (setup) and the fast corner (hold), each in a session of its own.
+#
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it. At 20 ps it built the
-# lane's tree with 8.4 ps of skew, against 16.5 ps at 50 ps, for about as many hold buffers.
-lane_route_flow = $(call layout_flow,rp_lane,$(LANE_NETLIST),$(LANE_SDC),LAYOUT_STAGE=route \
-	CTS_TOOL_ARGS="-max_skew 20" $(1))
+# lane's tree with 8.4 ps of skew, against 16.5 ps at 50 ps, for about as many hold buffers. At
+# the top, 50 ps with the largest buffers gave a mean latency of 457 ps, against 612 ps at 20 ps.
+CTS_MAX_SKEW_rp_lane = 20
+CTS_MAX_SKEW_subiaco_rp = 50
+route_flow = $(call layout_flow,$(1),$(2),$(3),LAYOUT_STAGE=route CTS_TOOL_ARGS="-max_skew $(CTS_MAX_SKEW_$(1))" $(4))
 
-# $(call lane_stage_report,STAGE,ODB,PARASITICS,CORNER). The session reads the SDC as synthesis left
-# it, since those that the flow writes name the slow libraries, and sources the level's SDC again.
-lane_stage_report = $(call layout_flow,rp_lane,$(LANE_NETLIST),$(LANE_SDC),run \
-	RUN_SCRIPT=$(LAYOUT_ROOT)/flow/stage_report.tcl RUN_LOG_NAME_STEM=$(1)_report_$(4) \
-	CORNER=$(4) STAGE_NAME=$(1) STAGE_ODB=$(2) STAGE_SDC=1_2_yosys.sdc STAGE_PARASITICS=$(3) \
-	STAGE_REPORT=$(LANE_REPORTS)/$(1)_$(4).rpt)
+# $(call stage_report,LEVEL,NETLIST,SDC,STAGE,ODB,PARASITICS,CORNER). The session reads the SDC as
+# synthesis left it, since those that the flow writes name the slow libraries, and sources the
+# level's SDC again.
+stage_report = $(call layout_flow,$(1),$(2),$(3),run \
+	RUN_SCRIPT=$(LAYOUT_ROOT)/flow/stage_report.tcl RUN_LOG_NAME_STEM=$(4)_report_$(7) \
+	CORNER=$(7) STAGE_NAME=$(4) STAGE_ODB=$(5) STAGE_SDC=1_2_yosys.sdc STAGE_PARASITICS=$(6) \
+	STAGE_REPORT=$(LAYOUT_ROOT)/build/$(1)/reports/$(4)_$(7).rpt)
 
-.PHONY: cts-rp_lane grt-rp_lane route-rp_lane
-cts-rp_lane: $(LANE_REPORTS)/cts_WC.rpt
-grt-rp_lane: $(LANE_REPORTS)/grt_WC.rpt
-route-rp_lane: $(LANE_REPORTS)/route_WC.rpt
+# Lane views for the top, each corner in a session of its own, from the SDC without driving cells:
+# LEF, Liberty, parasitics, and the registers' clock latency for the top's tree
+LANE_VIEW_FILES = $(LANE_ABSTRACT_LEF) $(foreach corner,ss tt ff,$(LANE_VIEWS)/rp_lane_$(corner).lib \
+	$(LANE_VIEWS)/rp_lane_$(corner).spef $(LANE_VIEWS)/rp_lane_$(corner)_latency.mk)
+lane_view = $(call layout_flow,rp_lane,$(LANE_NETLIST),$(LANE_SDC),run \
+	RUN_SCRIPT=$(LAYOUT_ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=views_$(1) SDC_DRIVERS=0 \
+	CORNER=$(2) VIEW_NAME=rp_lane_$(1) VIEW_DIR=$(LANE_VIEWS) VIEW_SDC=1_2_yosys.sdc VIEW_LEF=$(3))
+
+.PHONY: views-rp_lane
+views-rp_lane: $(LANE_VIEW_FILES)
+
+$(LANE_VIEW_FILES) &: $(LAYOUT_ROOT)/build/rp_lane/layout/final.def $(LAYOUT_ROOT)/flow/views.tcl
+	mkdir -p $(LANE_VIEWS)
+	$(call lane_view,ss,WC,1)
+	$(call lane_view,tt,TC,0)
+	$(call lane_view,ff,BC,0)
+	cp $(LAYOUT_ROOT)/build/rp_lane/layout/final.v $(LAYOUT_ROOT)/build/rp_lane/layout/final.gds $(LANE_VIEWS)/
+	cp $(LAYOUT_ROOT)/constraints/rp_lane.sdc $(LANE_VIEWS)/
+
+# $(call route_rules,LEVEL,NETLIST,SDC,EXTRA_INPUTS,EXTRA_LEFS)
+define route_rules
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1)
+cts-$(1): $(LAYOUT_ROOT)/build/$(1)/reports/cts_WC.rpt
+grt-$(1): $(LAYOUT_ROOT)/build/$(1)/reports/grt_WC.rpt
+route-$(1): $(LAYOUT_ROOT)/build/$(1)/reports/route_WC.rpt
+final-$(1): $(LAYOUT_ROOT)/build/$(1)/layout/final.def
 
 # The flow's tree step reads 3_place.odb, a copy of the detailed placement from before the setup
 # repair, so the repaired database takes its place.
-$(LANE_REPORTS)/cts_WC.rpt: $(LAYOUT_ROOT)/build/rp_lane/placed.def
-	cp $(LANE_RESULTS)/3_6_place_repair_timing.odb $(LANE_RESULTS)/3_place.odb
-	$(call lane_route_flow,do-cts)
-	$(call lane_stage_report,cts,4_cts.odb,placement,BC)
-	$(call lane_stage_report,cts,4_cts.odb,placement,WC)
+$(LAYOUT_ROOT)/build/$(1)/reports/cts_WC.rpt: $(LAYOUT_ROOT)/build/$(1)/placed.def $(4)
+	cp $(call layout_results,$(1))/3_6_place_repair_timing.odb $(call layout_results,$(1))/3_place.odb
+	$$(call route_flow,$(1),$(2),$(3),do-cts)
+	$$(call stage_report,$(1),$(2),$(3),cts,4_cts.odb,placement,BC)
+	$$(call stage_report,$(1),$(2),$(3),cts,4_cts.odb,placement,WC)
 
-$(LANE_REPORTS)/grt_WC.rpt: $(LANE_REPORTS)/cts_WC.rpt
-	$(call lane_route_flow,do-5_1_grt)
-	$(call lane_stage_report,grt,5_1_grt.odb,global_routing,BC)
-	$(call lane_stage_report,grt,5_1_grt.odb,global_routing,WC)
+$(LAYOUT_ROOT)/build/$(1)/reports/grt_WC.rpt: $(LAYOUT_ROOT)/build/$(1)/reports/cts_WC.rpt
+	$$(call route_flow,$(1),$(2),$(3),do-5_1_grt)
+	$$(call stage_report,$(1),$(2),$(3),grt,5_1_grt.odb,global_routing,BC)
+	$$(call stage_report,$(1),$(2),$(3),grt,5_1_grt.odb,global_routing,WC)
 
-$(LANE_REPORTS)/route_WC.rpt: $(LANE_REPORTS)/grt_WC.rpt
-	$(call lane_route_flow,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
-	$(call layout_flow,rp_lane,$(LANE_NETLIST),$(LANE_SDC),run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/write_netlist.tcl \
-		RUN_LOG_NAME_STEM=routed_netlist NETLIST_ODB=5_route.odb NETLIST_SDC=5_route.sdc \
-		NETLIST_OUT=$(LAYOUT_ROOT)/build/rp_lane/routed.v)
-	$(call lane_stage_report,route,5_route.odb,extraction,BC)
-	$(call lane_stage_report,route,5_route.odb,extraction,WC)
+$(LAYOUT_ROOT)/build/$(1)/reports/route_WC.rpt: $(LAYOUT_ROOT)/build/$(1)/reports/grt_WC.rpt
+	$$(call route_flow,$(1),$(2),$(3),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$$(call stage_report,$(1),$(2),$(3),route,5_route.odb,extraction,BC)
+	$$(call stage_report,$(1),$(2),$(3),route,5_route.odb,extraction,WC)
+
+# Final database, DEF, netlist and merged GDS
+$(LAYOUT_ROOT)/build/$(1)/layout/final.def: $(LAYOUT_ROOT)/build/$(1)/reports/route_WC.rpt
+	$$(call route_flow,$(1),$(2),$(3),do-finish do-gds)
+	mkdir -p $(LAYOUT_ROOT)/build/$(1)/layout
+	cp $(call layout_results,$(1))/6_final.odb $(LAYOUT_ROOT)/build/$(1)/layout/final.odb
+	cp $(call layout_results,$(1))/6_final.v $(LAYOUT_ROOT)/build/$(1)/layout/final.v
+	cp $(call layout_results,$(1))/6_final.gds $(LAYOUT_ROOT)/build/$(1)/layout/final.gds
+	cp $(call layout_results,$(1))/6_final.def $$@
+	$$(call layout_image,$(1),$(5),routed)
+endef
+
+$(eval $(call route_rules,rp_lane,$(LANE_NETLIST),$(LANE_SDC),,))
+$(eval $(call route_rules,subiaco_rp,$(TOP_NETLIST),$(TOP_SDC),$(LANE_VIEW_FILES),$(LANE_ABSTRACT_LEF)))
+
+.PHONY: route final
+route: route-rp_lane route-subiaco_rp
+final: final-rp_lane final-subiaco_rp
