@@ -2,6 +2,8 @@
 #
 # make test      what continuous integration runs
 # make place     synthesis and placement of the lane, then of the top
+# make final     both levels routed, with DEF, GDS and netlist under build/LEVEL/layout
+# make handoff   the lane's views for the top, then the top's final layout
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := test
@@ -15,10 +17,11 @@ include scripts/check_layout.mk
 include tools/tools.mk
 include tools/layout.mk
 include tools/reset_check.mk
+include tools/scan_shift.mk
 
-.PHONY: test model-test cases-check bench early checks equiv-last vt-mix-placed
+.PHONY: test model-test cases-check bench early checks equiv-last vt-mix-final handoff
 
-test: model-test cases-check bench place route-rp_lane checks early equiv-last vt-mix-placed
+test: model-test cases-check bench place final checks early equiv-last vt-mix-final
 
 # Reference model and the vectors it writes
 model-test:
@@ -40,13 +43,25 @@ early-%: build/%/placed.def
 	$(SIGNOFF) run signoff/$*.toml --early build/$*/placed.def --out build/signoff/$*.early
 
 # Own checks of netlists and layouts
-checks: check-slvt-bad reset-check reset-check-bad check-layout check-route-rp_lane check-layout-bad
-	$(MAKE) check-slvt FILES="$(foreach level,$(LEVELS),build/$(level)/synth/synth.v build/$(level)/placed.v build/$(level)/placed.def) build/rp_lane/routed.v"
+checks: check-slvt-bad reset-check reset-check-bad scan-shift scan-shift-bad check-layout check-route \
+	check-layout-bad check-bumps
+	$(MAKE) check-slvt FILES="$(foreach level,$(LEVELS),build/$(level)/synth/synth.v build/$(level)/placed.v \
+		build/$(level)/placed.def build/$(level)/layout/final.v build/$(level)/layout/final.def)"
 
-# The last netlist of the flow at each level against the RTL: the lane is routed, the top placed
+# The bump feed points of the top's drop check follow its M9 straps
+check-bumps: build/subiaco_rp/layout/final.def
+	python3 scripts/bumps.py build/subiaco_rp/layout/final.def signoff/subiaco_rp.bumps.toml --check
+
+bumps: build/subiaco_rp/layout/final.def
+	python3 scripts/bumps.py build/subiaco_rp/layout/final.def signoff/subiaco_rp.bumps.toml
+
+# The last netlist of the flow at each level against the RTL
 equiv-last:
-	$(MAKE) equiv-rp_lane NETLIST=build/rp_lane/routed.v
-	$(MAKE) equiv-subiaco_rp NETLIST=build/subiaco_rp/placed.v
+	$(MAKE) equiv-rp_lane NETLIST=build/rp_lane/layout/final.v
+	$(MAKE) equiv-subiaco_rp NETLIST=build/subiaco_rp/layout/final.v
 
-vt-mix-placed:
-	$(MAKE) vt-mix VT_MIX_INPUT_rp_lane=build/rp_lane/placed.def VT_MIX_INPUT_subiaco_rp=build/subiaco_rp/placed.def
+vt-mix-final:
+	$(MAKE) vt-mix VT_MIX_INPUT_rp_lane=build/rp_lane/layout/final.def VT_MIX_INPUT_subiaco_rp=build/subiaco_rp/layout/final.def
+
+# Hand-off: the lane's views, and both levels' final layouts
+handoff: views-rp_lane final-subiaco_rp

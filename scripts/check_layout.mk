@@ -4,7 +4,7 @@ LAYOUT_CHECK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 LAYOUT_CHECKS = $(LAYOUT_CHECK_ROOT)/scripts
 LAYOUT_BUILD = $(LAYOUT_CHECK_ROOT)/build
 
-.PHONY: check-layout check-layout-rp_lane check-layout-subiaco_rp check-layout-bad check-route-rp_lane
+.PHONY: check-layout check-layout-rp_lane check-layout-subiaco_rp check-layout-bad check-route
 check-layout: check-layout-rp_lane check-layout-subiaco_rp
 
 check-layout-rp_lane:
@@ -27,11 +27,13 @@ check-layout-subiaco_rp:
 	python3 $(LAYOUT_CHECKS)/check_scan.py subiaco_rp $(LAYOUT_BUILD)/subiaco_rp/placed.def
 	python3 $(LAYOUT_CHECKS)/check_slack.py subiaco_rp $(LAYOUT_BUILD)/subiaco_rp/reports/place_timing.rpt
 
-# Router violations and routed slack of the lane at both corners
-LANE_ROUTE_DRC = $(LAYOUT_BUILD)/rp_lane/orfs/reports/asap7/rp_lane/base/5_route_drc.rpt
-check-route-rp_lane:
-	python3 $(LAYOUT_CHECKS)/check_route.py rp_lane $(LANE_ROUTE_DRC) \
-		$(LAYOUT_BUILD)/rp_lane/reports/route_WC.rpt $(LAYOUT_BUILD)/rp_lane/reports/route_BC.rpt
+# Router violations and routed slack of each level at both corners
+route_drc = $(LAYOUT_BUILD)/$(1)/orfs/reports/asap7/$(1)/base/5_route_drc.rpt
+check-route: check-route-rp_lane check-route-subiaco_rp
+
+check-route-%:
+	python3 $(LAYOUT_CHECKS)/check_route.py $* $(call route_drc,$*) \
+		$(LAYOUT_BUILD)/$*/reports/route_WC.rpt $(LAYOUT_BUILD)/$*/reports/route_BC.rpt
 
 # Each check must fail on its bad copy, and on a layout that is missing. The target passes only
 # if every one of them failed.

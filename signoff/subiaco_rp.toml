@@ -1,4 +1,4 @@
-include = "signoff/subiaco_rp.limits.toml"
+include = ["signoff/subiaco_rp.limits.toml", "signoff/subiaco_rp.bumps.toml"]
 design = "designs/subiaco_rp.json"
 related_clocks = [["clk", "axi_clk"]]
 
