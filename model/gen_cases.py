@@ -101,6 +101,17 @@ def split_files(seed):
     return splitters, words
 
 
+def complement_tree(splitters):
+    """Search tree whose splitters are the complement of the given tree's in bits 54:0.
+
+    Bits 63:55 are those of the uniform tree, so that the ascending order, and with it a valid
+    search tree, is kept whatever the low bits are.
+    """
+    low = (1 << 55) - 1
+    values = sorted(splitters)
+    return in_order_tree([((rank + 1) << 55) | (~value & low) for rank, value in enumerate(values)])
+
+
 # Rebalance cases
 
 def rebalance_counts(seed):
@@ -166,6 +177,7 @@ def all_files():
     splitters, split_keys = split_files(200)
     files["split_tree.hex"] = splitters
     files["split_keys.hex"] = split_keys
+    files["split_tree_complement.hex"] = complement_tree(splitters)
 
     for index, (name, counts) in enumerate(rebalance_counts(300).items()):
         entries = build_entries(counts)

@@ -104,6 +104,18 @@ package rp_tb_pkg;
     return 64'(2 * node + 1) << (63 - level);
   endfunction
 
+  // Normalized keys at a splitter: the splitter itself, then one less in each byte (variants 1 to 8)
+  // and one more in each byte (9 to 16). A step that would wrap gives the splitter again.
+  localparam int BOUNDARY_KEYS = 17;
+
+  function automatic logic [63:0] boundary_value(logic [63:0] splitter, int variant);
+    logic [63:0] step;
+    if (variant == 0) return splitter;
+    step = 64'd1 << (8 * ((variant - 1) % 8));
+    if (variant <= 8) return (splitter >= step) ? splitter - step : splitter;
+    return (splitter <= ~step) ? splitter + step : splitter;
+  endfunction
+
   function automatic logic [15:0] pack_entry(int base, int span);
     return 16'(base) | (16'(span - 1) << 5);
   endfunction

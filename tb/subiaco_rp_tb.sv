@@ -1223,6 +1223,7 @@ module subiaco_rp_tb;
   endtask
 
   `include "tb/subiaco_rp_tb_tests.svh"
+  `include "tb/subiaco_rp_tb_cover.svh"
 
   // Helper processes
   initial forever begin
@@ -1398,7 +1399,11 @@ module subiaco_rp_tb;
       "keys": test_keys();
       "stalls": test_stalls();
       "counters": test_counters();
-      "markers": test_markers();
+      "markers": begin
+        test_markers();
+        test_deferred_timer();
+        test_empty_epoch();
+      end
       "held_lane": test_held_lane();
       "idle_lane": test_idle_lane();
       "heavy": test_heavy();
@@ -1406,6 +1411,8 @@ module subiaco_rp_tb;
       "reset_transfer": test_reset_transfer();
       "axi": test_axi();
       "mixed": test_mixed();
+      "deferred_timer": test_deferred_timer();
+      "empty_epoch": test_empty_epoch();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_clk(10);

@@ -197,6 +197,8 @@
     probe_map();
     checkpoint("index 511");
     expect_reg(REG_SPLIT_REFUSED, 32'(split_refused), "SPLIT_REFUSED");
+
+    splitter_boundaries();
   endtask
 
   // DR-4: tout_ready low for 1, 2, 3 and many cycles at every pipeline phase, distinct neighbours
@@ -422,6 +424,8 @@
     wait_clk(1200);
     checkpoint("timer", 1);
     expect_reg(REG_EPOCH_COUNT, earlier + 3, "EPOCH_COUNT after the timer stopped");
+
+    lone_tuple_markers();
   endtask
 
   // DR-5: one lane held through a whole rebalance; DR-12: a held lane across both markers
@@ -467,6 +471,8 @@
     checkpoint("tables", 1);
     probe_map();
     checkpoint("counters");
+
+    held_tuple_markers();
   endtask
 
   // DR-6: a lane idle across two and three swaps, then a heavy leaf; a tuple entering an idle
@@ -873,11 +879,14 @@
     watchdog_cycles = 20000;
     unmapped = '{12'h03C, 12'h040, 12'h0FC, 12'h300, 12'h4A0, 12'h800, 12'hFFC, 12'h0E0};
 
-    // Core in reset, AXI side running
+    // AXI side reset from power-up for its minimum length, core held in reset
     @(negedge clk);
     rst_n = 0;
-    axi_rst_n = 1;
-    axi_abort = 0;
+    axi_reset_assert();
+    wait_clk(16);
+    axi_reset_release();
+
+    // Core in reset, AXI side running
     wait_clk(40);
     axi_read(REG_ID, data, resp);
     if (resp !== RESP_OKAY || data !== ID_VALUE) fail($sformatf("ID in core reset: %b %h", resp, data));
@@ -1004,4 +1013,234 @@
     run_until_sent();
     for (int j = 0; j < N; j++) ready_percent[j] = 100;
     checkpoint("mixed", 1);
+  endtask
+
+  // LAST_TOTAL against the statistics of the same closed epoch, at a quiet point after its swap
+  task automatic check_last_total(string tag);
+    logic [31:0] low;
+    logic [31:0] high;
+    longint unsigned sum;
+    sum = 0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      read_reg(REG_STAT_LAST + 12'(8 * p), low);
+      read_reg(REG_STAT_LAST + 12'(8 * p + 4), high);
+      sum += longint'({high[15:0], low});
+    end
+    read_reg(REG_LAST_TOTAL_LO, low);
+    read_reg(REG_LAST_TOTAL_HI, high);
+    if (sum != longint'({high[11:0], low})) begin
+      fail($sformatf("%s: LAST_TOTAL %0d, the statistics of the same epoch sum to %0d", tag, {high[11:0], low}, sum));
+    end
+  endtask
+
+  // Splitter boundaries
+
+  // Keys at and around every splitter of the given levels on every lane, in every key type or in
+  // the current one alone
+  task automatic boundary_keys(string tag, int first_level, int last_level, bit every_type);
+    logic [63:0] value;
+    int kt;
+    for (int round = 0; round < (every_type ? 4 : 1); round++) begin
+      kt = every_type ? round : ref_model.key_type;
+      if (kt != ref_model.key_type) set_key_type(kt);
+      for (int h = heap_index(first_level, 0); h < heap_index(last_level + 1, 0); h++) begin
+        for (int v = 0; v < BOUNDARY_KEYS; v++) begin
+          value = boundary_value(ref_model.splitters[h], v);
+          for (int j = 0; j < N; j++) key_queue[j].push_back(denormalize(value, kt));
+        end
+      end
+      start_traffic(100);
+      run_until_sent();
+      checkpoint($sformatf("%s, key type %0d", tag, kt));
+    end
+  endtask
+
+  // The epoch so far is closed, then one with no tuple gives T = 0 and the uniform map
+  task automatic install_uniform_map();
+    wait_empty();
+    epoch_command();
+    wait_swaps(swaps_seen + 1);
+    epoch_command();
+    wait_swaps(swaps_seen + 1);
+    checkpoint("uniform map");
+    for (int i = 0; i < LEAVES; i++) begin
+      if (ref_model.tables[ref_model.table_sel][i] !== uniform_entry(i)) begin
+        fail($sformatf("entry %0d not uniform after an empty epoch", i));
+        break;
+      end
+    end
+  endtask
+
+  // One tuple of leaf 16n + 7 for every n on every lane, alone in an epoch. The cut then ends a
+  // partition after each of these leaves, so leaf i goes to partition (i + 8) / 16, at most 31, and
+  // the two halves of level-5 nodes 0 to 30 go to different partitions.
+  task automatic install_level5_map();
+    int base;
+    wait_empty();
+    epoch_command();
+    wait_swaps(swaps_seen + 1);
+    for (int j = 0; j < N; j++) begin
+      for (int n = 0; n < 32; n++) key_queue[j].push_back(key_for_leaf(16 * n + 7));
+    end
+    start_traffic(100);
+    run_until_sent();
+    wait_empty();
+    epoch_command();
+    wait_swaps(swaps_seen + 1);
+    checkpoint("level-5 map");
+    check_last_total("level-5 map");
+    for (int i = 0; i < LEAVES; i++) begin
+      base = (i + 8) / 16;
+      if (base > 31) base = 31;
+      if (ref_model.tables[ref_model.table_sel][i] !== pack_entry(base, 1)) begin
+        fail($sformatf("level-5 map entry %0d: base %0d span %0d", i, ref_model.tables[ref_model.table_sel][i][4:0],
+                       int'(ref_model.tables[ref_model.table_sel][i][9:5]) + 1));
+        break;
+      end
+    end
+  endtask
+
+  // Keys at every splitter of levels 0 to 5, in every key type for levels 0 to 4. Levels 0 to 4
+  // show in the partition under the uniform map and level 5 under the level-5 map. The trees are
+  // the programmed one, the uniform one after a reset, and levels 0 to 5 of the complement tree over
+  // uniform levels 6 to 8, which is still a search tree. Between them every splitter bit below
+  // bit 55 takes both values.
+  task automatic splitter_boundaries();
+    logic [63:0] complement [$];
+    string name;
+    watchdog_cycles = cycle + 80000;
+    load_cases("split_tree_complement.hex", SPLITTERS, complement);
+    for (int tree = 0; tree < 3; tree++) begin
+      case (tree)
+        0: name = "programmed tree";
+        1: name = "uniform tree";
+        default: name = "complement tree";
+      endcase
+      if (tree == 1) reset_all();
+      if (tree == 2) begin
+        write_ctrl(1, ref_model.key_type);
+        wait_split_allowed();
+        for (int h = 0; h < heap_index(6, 0); h++) write_splitter(h, complement[h], 1);
+        write_ctrl(0, ref_model.key_type);
+      end
+      if (tree != 1) install_uniform_map();
+      boundary_keys({name, ", levels 0 to 4"}, 0, 4, 1);
+      install_level5_map();
+      boundary_keys({name, ", level 5"}, 5, 5, 0);
+    end
+  endtask
+
+  // Markers around a lane's last tuple
+
+  // The register write path and the tuple drivers, in clk cycles: from an aligned write request to
+  // its bvalid edge, and from queueing a key on an idle lane to its tin handshake
+  longint write_latency;
+  longint queue_latency;
+
+  // A negedge at one fixed phase of axi_clk and of the four-cycle key spacing
+  task automatic align_phase();
+    @(negedge clk);
+    while (axi_clk !== 1'b1 || cycle % 4 >= 2) @(negedge clk);
+  endtask
+
+  task automatic measure_latencies(int lane);
+    longint start;
+    start_traffic(100);
+    align_phase();
+    start = cycle;
+    write_reg(REG_EPOCH_LEN, 32'd0);
+    write_latency = bvalid_cycle - start;
+    align_phase();
+    start = cycle;
+    key_queue[lane].push_back(key_for_leaf(0));
+    checkpoint("latency probe");
+    queue_latency = ref_model.tuples[lane][$].in_cycle - start;
+    $display("NOTE %s: write %0d cycles to bvalid, key %0d cycles to tin", test_name, write_latency, queue_latency);
+  endtask
+
+  // EPOCH_CMD timed so that the marker edge falls exactly target cycles after the tin handshake
+  // of the lane's last key, the keys 4 cycles apart. A held lane is released 450 cycles after that
+  // handshake.
+  task automatic marker_behind_keys(int lane, logic [63:0] keys [$], int target, bit held, string tag);
+    longint start;
+    longint last_push;
+    longint command_at;
+    longint marker_edge;
+    longint last_in;
+    int count;
+    count = keys.size();
+    align_phase();
+    start = cycle;
+    if (held) begin
+      hold_from[lane] = start;
+      hold_to[lane] = 64'sd1000000000;
+    end
+
+    // Marker edge at start + command_at + write_latency + K_CMD, last handshake at
+    // start + last_push + queue_latency
+    last_push = write_latency + K_CMD - target - queue_latency;
+    command_at = 0;
+    while (last_push - 4 * (count - 1) < 0) begin
+      last_push += 4;
+      command_at += 4;
+    end
+    fork
+      begin
+        while (cycle < start + command_at) @(negedge clk);
+        epoch_command();
+        marker_edge = bvalid_cycle + K_CMD;
+      end
+      begin
+        for (int k = 0; k < count; k++) begin
+          while (cycle < start + last_push - 4 * (count - 1 - k)) @(negedge clk);
+          key_queue[lane].push_back(keys[k]);
+        end
+      end
+    join
+
+    if (held) begin
+      while (cycle < start + last_push + queue_latency + 450) sync_markers();
+      @(negedge clk);
+      hold_to[lane] = cycle + 1;
+    end
+    wait_swaps(swaps_seen + 1, 3000);
+    checkpoint(tag);
+    check_last_total(tag);
+    last_in = ref_model.tuples[lane][$].in_cycle;
+    $display("NOTE %s: %s, marker edge %0d cycles after the last tuple's tin edge", test_name, tag,
+             marker_edge - last_in);
+    if (marker_edge - last_in != target) begin
+      fail($sformatf("%s: marker edge %0d cycles after the last tuple, aimed at %0d", tag, marker_edge - last_in, target));
+    end
+  endtask
+
+  // DR-3: the last tuple of the closed epoch alone in lane 0, 2 to 8 cycles past its tin handshake
+  // when the marker lands, so the lane must report drained only after that tuple's counter write.
+  // The leaf is 0 or 1, whose counter word pass 1 reads first.
+  task automatic lone_tuple_markers();
+    logic [63:0] keys [$];
+    int targets [4];
+    watchdog_cycles = cycle + 20000;
+    targets = '{2, 4, 6, 8};
+    measure_latencies(0);
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      keys.delete();
+      keys.push_back(key_for_leaf(attempt % 2));
+      marker_behind_keys(0, keys, targets[attempt], 0, $sformatf("lone tuple %0d", attempt));
+    end
+  endtask
+
+  // DR-3 and DR-5: a lane's last tuple of the closed epoch reaches the spray stage while the lane's
+  // output is held, with three tuples ahead of it waiting at the ports. The lane must not report
+  // drained before that tuple's counter write, which waits for the release. Both count selects
+  // are closed in turn, in lane 7 and then in lane 0.
+  task automatic held_tuple_markers();
+    logic [63:0] keys [$];
+    watchdog_cycles = cycle + 20000;
+    measure_latencies(7);
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      keys.delete();
+      for (int k = 0; k < 4; k++) keys.push_back(key_for_leaf(rng.below(LEAVES)));
+      marker_behind_keys((attempt < 2) ? 7 : 0, keys, (attempt < 2) ? 4 : 9, 1, $sformatf("held tuple %0d", attempt));
+    end
   endtask

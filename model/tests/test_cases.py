@@ -6,7 +6,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, os.pardir))
 
 import gen_cases
-from rpmodel import Partitioner, build_entries, in_order_tree, normalize, search
+from rpmodel import Partitioner, build_entries, in_order_tree, normalize, search, uniform_splitters
 from rpmodel.rebalance import deal_to_lanes, spread_loads, unpack_words
 
 
@@ -50,6 +50,15 @@ class GeneratedCasesTest(unittest.TestCase):
         words = read_words("split_keys.hex")
         for key, leaf in zip(words[0::2], words[1::2]):
             self.assertEqual(search(key, tree), leaf)
+
+    def test_complement_tree(self):
+        tree = read_words("split_tree.hex")
+        complement = read_words("split_tree_complement.hex")
+        self.assertEqual(in_order_tree(sorted(complement)), complement)
+        low = (1 << 55) - 1
+        for index, (value, other) in enumerate(zip(tree, complement)):
+            self.assertEqual((value ^ other) & low, low, index)
+            self.assertEqual(other >> 55, uniform_splitters()[index] >> 55, index)
 
     def test_rebalance_cases_through_the_model(self):
         # drive each small case twice through the block model and compare map and statistics
