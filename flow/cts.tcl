@@ -49,7 +49,7 @@ proc slow_arrival { pin } {
 
 # Delay of a macro's clock feed before it is built: its buffer, then repeaters along the wire
 proc feed_estimate { distance } {
-  return [expr { 30 + 0.5 * $distance }]
+  return [expr { 30 + 0.6 * $distance }]
 }
 
 # The tap whose feed arrives latest without being late, with 0.2 ps counted for each um of feed;
@@ -110,7 +110,8 @@ dict for {inst mterms} $macros {
   set pins $loads
 
   # Feed buffer at the tap, and repeaters every MACRO_CLOCK_REPEAT um on the way to the pins,
-  # inserted from the pins back
+  # inserted from the pins back. The way runs first along y, to the row of the macro's clock pin, so
+  # that at the top it follows the band above the lanes rather than crossing them.
   set run_x [expr { ($x - $tap_x) / double($dbu) }]
   set run_y [expr { ($y - $tap_y) / double($dbu) }]
   set length [expr { abs($run_x) + abs($run_y) }]
@@ -118,8 +119,8 @@ dict for {inst mterms} $macros {
   set name [string map {. _ [ _ ] _ \\ {}} [$inst getName]]
   for { set index $repeaters } { $index >= 0 } { incr index -1 } {
     set along [expr { $index * $::env(MACRO_CLOCK_REPEAT) }]
-    set step_x [expr { min($along, abs($run_x)) * ($run_x < 0 ? -1 : 1) }]
-    set step_y [expr { max(0, $along - abs($run_x)) * ($run_y < 0 ? -1 : 1) }]
+    set step_y [expr { min($along, abs($run_y)) * ($run_y < 0 ? -1 : 1) }]
+    set step_x [expr { max(0, $along - abs($run_y)) * ($run_x < 0 ? -1 : 1) }]
     set location [list [expr { $tap_x / double($dbu) + $step_x }] [expr { $tap_y / double($dbu) + $step_y }]]
     insert_buffer -buffer_cell $::env(MACRO_CLOCK_BUFFER) -load_pins $loads -location $location \
       -buffer_name ${name}_clock_buffer_$index -net_name ${name}_clock_$index

@@ -78,7 +78,7 @@ foreach scan_in [bus_bits scan_in] scan_out [bus_bits scan_out] {
       if { [$load getName] != $scan_out } {
         utl::error FLW 943 "Chain $scan_in ends at [$load getName], expected $scan_out."
       }
-      set tail $first
+      set tail $load
       break
     }
     set flop [$load getInst]
@@ -136,12 +136,24 @@ foreach scan_in [bus_bits scan_in] scan_out [bus_bits scan_out] {
     }
     set previous [[$flop findITerm QN] getNet]
   }
-  if { [string match *dbBTerm* $tail] } {
-    $tail disconnect
-    $tail connect $previous
-  } else {
-    $tail disconnect
-    $tail connect $previous
+  # The output port, or the buffer that drives it alone, takes the new last QN. Cells on the old
+  # way that also drive logic keep their input.
+  set port_net [$tail getNet]
+  set end_pin $tail
+  foreach iterm [$port_net getITerms] {
+    set driver [$iterm getInst]
+    if { [$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[$driver getMaster] getName]] && \
+         [llength [$port_net getITerms]] == 1 } {
+      set end_pin [$driver findITerm A]
+    }
+  }
+  set old [$end_pin getNet]
+  $end_pin disconnect
+  $end_pin connect $previous
+  foreach iterm [$old getITerms] {
+    if { [$iterm isOutputSignal] && [regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]] } {
+      lappend stale [$iterm getInst]
+    }
   }
   foreach inst [lsort -unique $stale] {
     remove_unloaded_buffer $inst

@@ -9,7 +9,11 @@ export SYNTH_NETLIST_FILES ?= $(ROOT)/build/subiaco_rp/synth/synth.v
 export SDC_FILE ?= $(ROOT)/build/subiaco_rp/synth/synth.sdc
 export LANE_VIEWS = $(ROOT)/build/rp_lane/views
 export ADDITIONAL_LEFS = $(LANE_VIEWS)/rp_lane.lef
-export ADDITIONAL_LIBS = $(LANE_VIEWS)/rp_lane_ss.lib
+# The lane view of the session's corner
+LANE_VIEW_WC = ss
+LANE_VIEW_TC = tt
+LANE_VIEW_BC = ff
+export ADDITIONAL_LIBS = $(LANE_VIEWS)/rp_lane_$(LANE_VIEW_$(CORNER)).lib
 export ADDITIONAL_GDS = $(ROOT)/build/rp_lane/layout/final.gds
 
 # Floorplan: a 2:1 die around the lane row
@@ -29,10 +33,11 @@ export SCAN_LAST_PORT_CLOCK = axi_clk
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/subiaco_rp/after_global_place.tcl
 
 # Clock tree
-# The clock ports stand on the west edge, so the tree spans the whole die. Its largest buffers
-# took the registers' mean latency from 612 to 457 ps at the slow corner. Each lane's clock pin
+# The clock ports stand on the west edge, so the tree spans the whole die. Each lane's clock pin
 # leads the top's registers by the lane's own register latency, and axi_clk is delayed to meet clk.
-export CTS_BUFFERS = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+# The feeds to the eastern lanes run up to 600 um, so they take the largest LVT buffer.
+export MACRO_CLOCK_BUFFER = BUFx16f_ASAP7_75t_L
+export MACRO_CLOCK_REPEAT = 80
 include $(LANE_VIEWS)/rp_lane_ss_latency.mk
 export MACRO_CLOCK_LEAD = $(LANE_CLOCK_LATENCY_WC)
 export CLOCK_BALANCE = axi_clk:clk
@@ -40,6 +45,12 @@ export CLOCK_BALANCE = axi_clk:clk
 # Repair at both corners with each corner's lane view
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_VIEWS)/rp_lane_ss.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/rp_lane_ff.lib
+
+# Global route
+# The global router's clock wires spread the registers' latency by up to 160 ps, about twice what
+# the routed tree shows, and repair against them took 11,600 hold buffers. Repair waits for the
+# routed database (flow/eco.tcl).
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Final stage: the merge finds no layout for the SRAM models inside the lanes
 export GDS_ALLOW_EMPTY = fake.*
