@@ -82,11 +82,14 @@ place: place-rp_lane place-subiaco_rp
 # Clock tree, global route, detailed route and final stage of each level. Each stage is reported
 # at the slow corner (setup) and the fast corner (hold), each in a session of its own.
 #
-# laypnr's tree builder spends skew on timing unless -max_skew bounds it. At 20 ps it built the
-# lane's tree with 8.4 ps of skew, against 16.5 ps at 50 ps, for about as many hold buffers. At
-# the top, 50 ps with the largest buffers gave a mean latency of 457 ps, against 612 ps at 20 ps.
-CTS_MAX_SKEW_rp_lane = 20
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it, and a tight bound costs
+# latency. With the largest LVT buffers, 40 ps gave the lane 10 ps of skew at 236 ps of latency
+# (20 ps: 6 ps at 285 ps), and 50 ps gave the top 36 ps at 457 ps (20 ps: 25 ps at 612 ps).
+CTS_MAX_SKEW_rp_lane = 40
 CTS_MAX_SKEW_subiaco_rp = 50
+
+# Levels repaired on the routed database (flow/eco.tcl) rather than at global route
+LAYOUT_ECO_LEVELS = subiaco_rp
 route_flow = $(call layout_flow,$(1),$(2),$(3),LAYOUT_STAGE=route CTS_TOOL_ARGS="-max_skew $(CTS_MAX_SKEW_$(1))" $(4))
 
 # $(call stage_report,LEVEL,NETLIST,SDC,STAGE,ODB,PARASITICS,CORNER). The session reads the SDC as
@@ -139,6 +142,8 @@ $(LAYOUT_ROOT)/build/$(1)/reports/grt_WC.rpt: $(LAYOUT_ROOT)/build/$(1)/reports/
 
 $(LAYOUT_ROOT)/build/$(1)/reports/route_WC.rpt: $(LAYOUT_ROOT)/build/$(1)/reports/grt_WC.rpt
 	$$(call route_flow,$(1),$(2),$(3),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(if $(filter $(1),$(LAYOUT_ECO_LEVELS)),$$(call route_flow,$(1),$(2),$(3),run \
+		RUN_SCRIPT=$(LAYOUT_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SDC=1_2_yosys.sdc))
 	$$(call stage_report,$(1),$(2),$(3),route,5_route.odb,extraction,BC)
 	$$(call stage_report,$(1),$(2),$(3),route,5_route.odb,extraction,WC)
 
