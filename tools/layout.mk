@@ -86,7 +86,7 @@ place: place-rp_lane place-subiaco_rp
 # latency. With the largest LVT buffers, 40 ps gave the lane 10 ps of skew at 236 ps of latency
 # (20 ps: 6 ps at 285 ps), and 50 ps gave the top 36 ps at 457 ps (20 ps: 25 ps at 612 ps).
 CTS_MAX_SKEW_rp_lane = 40
-CTS_MAX_SKEW_subiaco_rp = 50
+CTS_MAX_SKEW_subiaco_rp = 20
 
 # Levels repaired on the routed database (flow/eco.tcl) rather than at global route
 LAYOUT_ECO_LEVELS = subiaco_rp
