@@ -19,9 +19,9 @@ include tools/layout.mk
 include tools/reset_check.mk
 include tools/scan_shift.mk
 
-.PHONY: test model-test cases-check bench early checks equiv-last vt-mix-final handoff
+.PHONY: test model-test cases-check bench early signoff-layout checks equiv-last vt-mix-final handoff
 
-test: model-test cases-check bench place final checks early equiv-last vt-mix-final
+test: model-test cases-check bench place final checks early signoff-layout equiv-last vt-mix-final
 
 # Reference model and the vectors it writes
 model-test:
@@ -34,7 +34,15 @@ cases-check:
 bench: $(LEVELS:%=bench-%)
 
 bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants --out build/signoff/$*.bench
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/signoff/$*.bench
+
+# Sign-off subset on each level's final layout: constraints, exceptions, macros, supplies, routing
+# and slack, with anything that fails listed in signoff/pending
+signoff-layout: $(LEVELS:%=signoff-layout-%)
+
+signoff-layout-%: build/%/layout/final.def
+	$(SIGNOFF) run signoff/$*.toml --only constrained,exceptions,macros,grid,routing,slack \
+		--out build/signoff/$*.layout
 
 # Constraints and taps of each placed level
 early: $(LEVELS:%=early-%)

@@ -124,7 +124,14 @@ dict for {inst mterms} $macros {
     set location [list [expr { $tap_x / double($dbu) + $step_x }] [expr { $tap_y / double($dbu) + $step_y }]]
     insert_buffer -buffer_cell $::env(MACRO_CLOCK_BUFFER) -load_pins $loads -location $location \
       -buffer_name ${name}_clock_buffer_$index -net_name ${name}_clock_$index
-    set loads [get_pins ${name}_clock_buffer_$index/A]
+
+    # The new buffer drives the loads; insert_buffer appends a number to its name
+    set feed_net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+    foreach iterm [$feed_net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set loads [get_pins [[$iterm getInst] getName]/A]
+      }
+    }
   }
   estimate_parasitics -placement
   set delay [expr { [slow_arrival [lindex $pins 0]] - $arrival }]

@@ -41,11 +41,11 @@ def main():
 
     rows = pending_rows(args.pending)
     problems = []
-    if violations and f"route_drc_{args.level}" not in rows:
-        problems.append(f"{violations} router violations not listed as route_drc_{args.level}")
+    if violations and f"{args.level}:routing" not in rows:
+        problems.append(f"{violations} router violations not listed as {args.level}:routing")
     negative = [f"{name} {value} ps" for name, value in figures.items() if value < 0]
-    if negative and f"route_slack_{args.level}" not in rows:
-        problems.append(f"negative slack not listed as route_slack_{args.level}: {', '.join(negative)}")
+    if negative and f"{args.level}:slack" not in rows:
+        problems.append(f"negative slack not listed as {args.level}:slack: {', '.join(negative)}")
 
     summary = f"{violations} router violations, " + ", ".join(f"{name} {value} ps" for name, value in figures.items())
     if problems:

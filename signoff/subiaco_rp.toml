@@ -59,6 +59,36 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched after the floorplan"
 
+# AXI4-Lite: address bits 1:0 and the protection attributes are ignored (Subiaco-RP interface,
+# AXI4-Lite port).
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot", "s_axil_arprot"]
+reason = "registers are 32-bit words, so address bits 1:0 select nothing, and the protection attributes are ignored"
+
+# Both resets assert asynchronously and enter only their own two-flop synchronizers.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_core_sync.meta"]
+modes = ["func"]
+reason = "rst_n enters only the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["u_reset.u_axi_sync.meta"]
+modes = ["func"]
+reason = "axi_rst_n enters only the AXI reset synchronizer"
+
+# The lanes' scan inputs are cut for setup in the functional mode and timed as data in shift.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["g_lane[*].u_lane.scan_in"]
+modes = ["func"]
+reason = "with scan_en held low every scan mux in the lanes selects its data input, so a lane's scan inputs reach no register in the functional mode"
+
 [platform]
 lef = ["build/platform/asap7_rvt_lvt/lef/asap7_tech_1x_201209.lef", "build/platform/asap7_rvt_lvt/lef/asap7sc7p5t_28_R_1x_220121a.lef", "build/platform/asap7_rvt_lvt/lef/asap7sc7p5t_28_L_1x_220121a.lef"]
 gds = ["build/platform/asap7_rvt_lvt/gds/asap7sc7p5t_28_R_220121a.gds", "build/platform/asap7_rvt_lvt/gds/asap7sc7p5t_28_L_220121a.gds"]

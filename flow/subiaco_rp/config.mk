@@ -52,5 +52,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/rp_lane_ff.lib
 # routed database (flow/eco.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# Repair after routing took out the port buffers of tin_rid[117] and tout_ready[3], and every
+# port needs one, so repair keeps its buffers.
+export SKIP_BUFFER_REMOVAL = 1
+
 # Final stage: the merge finds no layout for the SRAM models inside the lanes
 export GDS_ALLOW_EMPTY = fake.*

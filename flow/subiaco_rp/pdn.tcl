@@ -13,12 +13,14 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 5.0
+# Each lane draws its current through the M7 straps that cross it, and M8 feeds them every 5 um
+add_pdn_stripe -grid top -layer M7 -width 1.0 -spacing 0.48 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
 
 # Bumps of each rail sit on a 40 um grid, the two rails 20 um apart. At a 10 um pitch every 16 um
-# pad covers an M9 strap of its own rail wherever the grid starts.
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+# pad covers an M9 strap of its own rail wherever the grid starts, and M9 is thin enough in
+# sign-off (0.4 ohm a square) that the straps under a pad are 4 um wide.
+add_pdn_stripe -grid top -layer M9 -width 4.0 -spacing 1.0 -pitch 10.0 -offset 0.5
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
