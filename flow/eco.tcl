@@ -37,6 +37,53 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+
+# Useful skew at the registers behind the ports in ECO_SKEW_PORTS
+# Those input wires run up to 500 um, and the tree clocks some of their registers ahead of its
+# mean. Those that arrive more than ECO_SKEW_EARLY ps early get a buffer of their own on their
+# leaf net, which still leaves them near the mean for the port budgets.
+if { [info exists ::env(ECO_SKEW_PORTS)] } {
+  source $::env(FLOW_DIR)/clock_latency.tcl
+  set mean [mean_register_latency clk slow]
+  set port_registers {}
+  foreach pin [get_fanout -from [get_ports $::env(ECO_SKEW_PORTS)] -endpoints_only -flat] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if { $iterm != "NULL" } {
+      dict set port_registers [[$iterm getInst] getName] 1
+    }
+  }
+  set leaves {}
+  dict for {name unused} $port_registers {
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    if { $clock_pin != "NULL" && [$clock_pin getNet] != "NULL" } {
+      dict set leaves [[$clock_pin getNet] getName] 1
+    }
+  }
+  set skewed 0
+  dict for {leaf unused} $leaves {
+    set loads {}
+    foreach iterm [[$block findNet $leaf] getITerms] {
+      set name [[$iterm getInst] getName]
+      if { ![$iterm isInputSignal] || ![dict exists $port_registers $name] } {
+        continue
+      }
+      set pin [get_pins $name/[[$iterm getMTerm] getName]]
+      with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
+      if { [regexp {\) r ([-0-9.]+):([-0-9.]+)} $text -> early late] && \
+           ($early + $late) / 2 < $mean - $::env(ECO_SKEW_EARLY) } {
+        lappend loads $pin
+      }
+    }
+    if { $loads != {} } {
+      insert_buffer -buffer_cell $::env(ECO_SKEW_BUFFER) -load_pins $loads \
+        -buffer_name ${leaf}_skew_buffer -net_name ${leaf}_skew
+      incr skewed [llength $loads]
+    }
+  }
+  utl::info FLW 962 "$skewed registers behind $::env(ECO_SKEW_PORTS) clocked later, mean latency\
+    [format %.1f $mean] ps."
+}
+
 repair_timing_helper
 detailed_placement
 

@@ -56,5 +56,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # port needs one, so repair keeps its buffers.
 export SKIP_BUFFER_REMOVAL = 1
 
+# Useful skew after routing: tuple input registers clocked over 15 ps ahead of the mean
+export ECO_SKEW_PORTS = tin_*
+export ECO_SKEW_EARLY = 15
+export ECO_SKEW_BUFFER = BUFx12_ASAP7_75t_L
+
 # Final stage: the merge finds no layout for the SRAM models inside the lanes
 export GDS_ALLOW_EMPTY = fake.*
