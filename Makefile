@@ -18,6 +18,7 @@ include tools/tools.mk
 include tools/layout.mk
 include tools/reset_check.mk
 include tools/scan_shift.mk
+include scripts/flat_timing.mk
 
 .PHONY: test model-test cases-check bench early signoff-layout checks equiv-last vt-mix-final handoff
 
