@@ -85,6 +85,43 @@ if { [info exists ::env(ECO_SKEW_PORTS)] } {
 }
 
 repair_timing_helper
+
+# Port buffers
+# Repair can leave an input port driving a gate beside its buffer, and every port needs a buffer
+# of its own ahead of any logic.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net == "NULL" || [$net isSpecial] || [$bterm getIoType] != "INPUT" || [$bterm getName] in $clock_ports } {
+    continue
+  }
+  set loads {}
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if { ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]] } {
+        set logic 1
+      }
+    }
+  }
+  if { $logic } {
+    set name [string map {[ _ ] _} [$bterm getName]]
+    set box [$bterm getBBox]
+    insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -load_pins $loads \
+      -location [list [expr { [$box xMin] / double([$block getDbUnitsPerMicron]) }] \
+        [expr { [$box yMin] / double([$block getDbUnitsPerMicron]) }]] \
+      -buffer_name ${name}_port_buffer -net_name ${name}_port
+    incr port_buffers
+  }
+}
+utl::info FLW 963 "$port_buffers input ports given a buffer again."
 detailed_placement
 
 # Nets whose pins changed or moved lose their wires

@@ -53,12 +53,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/rp_lane_ff.lib
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Repair after routing took out the port buffers of tin_rid[117] and tout_ready[3], and every
-# port needs one, so repair keeps its buffers.
+# port needs one, so repair keeps its buffers, and flow/eco.tcl puts back any that go missing.
 export SKIP_BUFFER_REMOVAL = 1
+export ECO_PORT_BUFFER = BUFx2_ASAP7_75t_R
 
-# Useful skew after routing: tuple input registers clocked over 15 ps ahead of the mean
+# Useful skew after routing: tuple input registers clocked over 10 ps ahead of the mean
 export ECO_SKEW_PORTS = tin_*
-export ECO_SKEW_EARLY = 15
+export ECO_SKEW_EARLY = 10
 export ECO_SKEW_BUFFER = BUFx12_ASAP7_75t_L
 
 # Final stage: the merge finds no layout for the SRAM models inside the lanes
