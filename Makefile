@@ -20,9 +20,9 @@ include tools/reset_check.mk
 include tools/scan_shift.mk
 include scripts/flat_timing.mk
 
-.PHONY: test model-test cases-check bench early signoff-layout checks equiv-last vt-mix-final handoff
+.PHONY: test model-test cases-check bench early signoff-layout flat-timing-ci checks equiv-last vt-mix-final handoff
 
-test: model-test cases-check bench place final checks early signoff-layout equiv-last vt-mix-final
+test: model-test cases-check bench place final checks early signoff-layout flat-timing-ci equiv-last vt-mix-final
 
 # Reference model and the vectors it writes
 model-test:
@@ -50,6 +50,25 @@ early: $(LEVELS:%=early-%)
 
 early-%: build/%/placed.def
 	$(SIGNOFF) run signoff/$*.toml --early build/$*/placed.def --out build/signoff/$*.early
+
+# Flat timing on the netlists and parasitics of the sign-off subsets above. A corner whose only
+# fault is negative slack passes where signoff/pending lists subiaco_rp:flat_timing.
+FLAT_CI_LOG = build/flat_timing/ci.log
+flat_ci_slack_only = grep '^flat timing' $(FLAT_CI_LOG) | grep -v ': PASS, ' | \
+	grep -v -E ': FAIL, (setup|hold) -[0-9.]+ ps .*, 0 unconstrained$$'
+flat-timing-ci: signoff-layout
+	@mkdir -p build/flat_timing
+	@if $(MAKE) --no-print-directory flat-timing FLAT_LANE_RUN=$(CURDIR)/build/signoff/rp_lane.layout \
+		FLAT_TOP_RUN=$(CURDIR)/build/signoff/subiaco_rp.layout > $(FLAT_CI_LOG) 2>&1; then \
+		grep '^flat timing' $(FLAT_CI_LOG); \
+	elif [ "$$(grep -c '^flat timing' $(FLAT_CI_LOG))" -eq 4 ] && ! $(flat_ci_slack_only) && \
+		grep -q '^subiaco_rp:flat_timing ' signoff/pending; then \
+		grep '^flat timing' $(FLAT_CI_LOG); echo "flat-timing-ci: negative slack listed in signoff/pending"; \
+	else \
+		tail -20 $(FLAT_CI_LOG); echo "flat-timing-ci: failed" >&2; exit 1; \
+	fi
+	$(MAKE) --no-print-directory flat-timing-bad FLAT_LANE_RUN=$(CURDIR)/build/signoff/rp_lane.layout \
+		FLAT_TOP_RUN=$(CURDIR)/build/signoff/subiaco_rp.layout
 
 # Own checks of netlists and layouts
 checks: check-slvt-bad reset-check reset-check-bad scan-shift scan-shift-bad check-layout check-route \

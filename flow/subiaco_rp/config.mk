@@ -49,11 +49,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/rp_lane_ff.lib
 # Global route
 # The global router's clock wires spread the registers' latency by up to 160 ps, about twice what
 # the routed tree shows, and repair against them took 11,600 hold buffers. Repair waits for the
-# routed database (flow/eco.tcl).
+# routed database (flow/subiaco_rp/eco.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Repair after routing took out the port buffers of tin_rid[117] and tout_ready[3], and every
-# port needs one, so repair keeps its buffers, and flow/eco.tcl puts back any that go missing.
+# port needs one, so repair keeps its buffers, and flow/subiaco_rp/eco.tcl puts back any that go missing.
 export SKIP_BUFFER_REMOVAL = 1
 export ECO_PORT_BUFFER = BUFx2_ASAP7_75t_R
 

@@ -106,7 +106,7 @@ foreach bterm [$block getBTerms] {
   foreach iterm [$net getITerms] {
     if { [$iterm isInputSignal] } {
       lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      if { ![regexp {^BUF} [[[$iterm getInst] getMaster] getName]] } {
+      if { ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]] } {
         set logic 1
       }
     }
