@@ -84,6 +84,8 @@ if { [info exists ::env(ECO_SKEW_PORTS)] } {
     [format %.1f $mean] ps."
 }
 
+# Slew and load limits with the routed wires, then timing
+repair_design_helper
 repair_timing_helper
 
 # Port buffers

@@ -14,8 +14,9 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 # Each lane draws its current through the M7 straps that cross it, and M8 feeds them every 5 um.
-# The kit's rules allow an M7 strap 0.64 um at most.
-add_pdn_stripe -grid top -layer M7 -width 0.64 -spacing 0.48 -pitch 10.8 -offset 2.0
+# The kit's rules allow an M7 strap 0.64 um at most, so the straps stand at 5.4 um: at 10.8 um the
+# drop came to 2.46% against the 2.25% share.
+add_pdn_stripe -grid top -layer M7 -width 0.64 -spacing 0.48 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
 
 # Bumps of each rail sit on a 40 um grid, the two rails 20 um apart. At a 10 um pitch every 16 um
