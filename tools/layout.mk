@@ -88,7 +88,8 @@ place: place-rp_lane place-subiaco_rp
 CTS_MAX_SKEW_rp_lane = 40
 CTS_MAX_SKEW_subiaco_rp = 20
 
-# Levels repaired on the routed database (flow/subiaco_rp/eco.tcl) rather than at global route
+# Levels repaired on the routed database (flow/subiaco_rp/eco.tcl) rather than at global route, in
+# two rounds: the second sees the wires that the first one's repairs were routed with
 LAYOUT_ECO_LEVELS = subiaco_rp
 route_flow = $(call layout_flow,$(1),$(2),$(3),LAYOUT_STAGE=route CTS_TOOL_ARGS="-max_skew $(CTS_MAX_SKEW_$(1))" $(4))
 
@@ -144,6 +145,8 @@ $(LAYOUT_ROOT)/build/$(1)/reports/route_WC.rpt: $(LAYOUT_ROOT)/build/$(1)/report
 	$$(call route_flow,$(1),$(2),$(3),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	$(if $(filter $(1),$(LAYOUT_ECO_LEVELS)),$$(call route_flow,$(1),$(2),$(3),run \
 		RUN_SCRIPT=$(LAYOUT_ROOT)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SDC=1_2_yosys.sdc))
+	$(if $(filter $(1),$(LAYOUT_ECO_LEVELS)),$$(call route_flow,$(1),$(2),$(3),run \
+		RUN_SCRIPT=$(LAYOUT_ROOT)/flow/$(1)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco ECO_SDC=1_2_yosys.sdc))
 	$$(call stage_report,$(1),$(2),$(3),route,5_route.odb,extraction,BC)
 	$$(call stage_report,$(1),$(2),$(3),route,5_route.odb,extraction,WC)
 
