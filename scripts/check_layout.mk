@@ -27,7 +27,7 @@ check-layout-subiaco_rp:
 	python3 $(LAYOUT_CHECKS)/check_scan.py subiaco_rp $(LAYOUT_BUILD)/subiaco_rp/placed.def
 	python3 $(LAYOUT_CHECKS)/check_slack.py subiaco_rp $(LAYOUT_BUILD)/subiaco_rp/reports/place_timing.rpt
 
-# Router violations and routed slack of each level at both corners
+# Router violations of each level, with its routed slack at both corners for the record
 # The top's last routing is the one after its repair on the routed database
 route_drc = $(LAYOUT_BUILD)/$(1)/orfs/reports/asap7/$(1)/base/$(if $(filter subiaco_rp,$(1)),5_4_eco_drc.rpt,5_route_drc.rpt)
 check-route: check-route-rp_lane check-route-subiaco_rp

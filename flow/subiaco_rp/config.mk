@@ -57,9 +57,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_BUFFER_REMOVAL = 1
 export ECO_PORT_BUFFER = BUFx2_ASAP7_75t_R
 
-# Useful skew after routing: tuple input registers clocked over 10 ps ahead of the mean
+# Useful skew after routing: tuple input registers clocked ahead of the mean
 export ECO_SKEW_PORTS = tin_*
-export ECO_SKEW_EARLY = 10
+export ECO_SKEW_EARLY = 0
 export ECO_SKEW_BUFFER = BUFx12_ASAP7_75t_L
 
 # Final stage: the merge finds no layout for the SRAM models inside the lanes
