@@ -75,7 +75,8 @@ where that run has not been made yet.
      - serious
      - 0.75% in the lane and 2.25% at the top. Bumps of each rail on a 40 um grid under 16 um pads.
        A trial top goes through the drop check before the outline is frozen.
-     - sign-off ir check at both levels, and the trial top: not run yet (needs routed levels)
+     - sign-off ir check at both levels: the lane passes at 0.52% (run 18); the top read 4.65% in
+       run 19 with the lane's sign-off power of 90 mW, and its grid was strengthened (runs 20 to 22)
    * - DR-9
      - One leaf with 90% of T = 32,000 at P = 1,600 gets span 30 at 960 tuples each, and
        partitions 1 and 30 carry about 1.55 shares (1,560 tuples).
@@ -131,7 +132,10 @@ where that run has not been made yet.
      - Only M2, M4 and M6 run horizontally, and about 1,050 wires cross the middle of the die.
      - minor
      - A 56 um south band with low cell density in its middle.
-     - top global route and its congestion map: not run yet; the keep-out check holds the band's middle below 20% cell density
+     - top global and detailed route, runs 12 to 28: global route leaves 90 to 111 tracks over
+       capacity on about 100 of its gcell edges, at the lanes' north pins and none in the band, and
+       detailed routing ends with no violation; the keep-out check holds the band's middle below
+       20% cell density
    * - DR-18
      - The latency margin depended on the top's skid entries.
      - minor
@@ -142,7 +146,8 @@ where that run has not been made yet.
        ``fakeregfile`` is on its west edge (M4).
      - minor
      - Two single columns, every macro facing the logic.
-     - lane placement (runs 2 to 5) and the macro orientation check; global route not run yet
+     - lane placement (runs 2 to 5), the macro orientation check, and the lane's routes with no
+       router violation (runs 8 to 18)
    * - DR-20
      - The throughput goal is fixed at 8,000 per 1,000 cycles although 5 to 8 lanes are accepted.
      - minor
@@ -153,7 +158,8 @@ where that run has not been made yet.
      - minor
      - None. The count is within the 60,000 limit and the reach of sign-off, and the bands and the
        power are sized from it.
-     - runs 1 and 5 of the runs table (46,766 synthesized, 55,047 placed); sign-off size check not run yet
+     - runs 1 and 5 of the runs table (46,766 synthesized, 55,047 placed); sign-off size check
+       passes in run 19
    * - DR-22
      - The swap waited for the active table to drain. Under steady traffic tuples with the active
        select are always in flight, so the swap never happened.

@@ -601,3 +601,10 @@ Risks
    7   The table swap must land in all lanes at one marker, reads in  select levels of equal register depth,
        flight included                                                selects carried by every tuple
    ==  =============================================================  ==============================================
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 3f70001. The whole sign-off runs of both levels, the design review
+table and the bench called for no further change to it. From then on an RTL change needs a reason
+from a report, a review finding or a failing test, and its commit names that reason.

@@ -209,6 +209,215 @@ overflow until a level is routed, and global routing's overflow after. Cells exc
      - n/a
      - 93,813
      - 54,995
+   * - 12
+     - 5b957b7
+     - rp_lane
+     - detailed route, final GDS
+     - +47.7
+     - 0
+     - +6.3 (FF)
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+   * - 12
+     - 5b957b7
+     - subiaco_rp
+     - detailed route, final GDS
+     - -218.3
+     - not recorded
+     - -58.1 (FF)
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+   * - 13
+     - 1aeb1dc
+     - rp_lane
+     - detailed route, final GDS
+     - +45.8
+     - 0
+     - +7.2 (FF)
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+   * - 13
+     - 1aeb1dc
+     - subiaco_rp
+     - repair on the routed database
+     - -49.7
+     - not recorded
+     - -32.2 (FF)
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+   * - 14
+     - d70dba4
+     - subiaco_rp
+     - repair on the routed database
+     - -39.4
+     - not recorded
+     - +12.7 (FF)
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+   * - 15
+     - 1aeb1dc
+     - rp_lane
+     - whole sign-off run, drop and record failed
+     - +42.0 (sign-off)
+     - 0
+     - +6.9 (sign-off)
+     - n/a
+     - 0
+     - 3,543
+     - not recorded
+   * - 16
+     - 438e5bb
+     - rp_lane
+     - detailed route, final GDS; sign-off power and drop
+     - +65.0
+     - 0
+     - +5.1 (FF)
+     - 1 track (global route)
+     - 0
+     - 3,594
+     - 20,623
+   * - 17
+     - 438e5bb
+     - subiaco_rp
+     - repair on the routed database
+     - -24.7
+     - not recorded
+     - +5.0 (FF)
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+   * - 18
+     - e9e397e
+     - rp_lane
+     - whole sign-off run, SIGNOFF PASS
+     - +66.1 (sign-off)
+     - 0
+     - +3.2 (sign-off)
+     - n/a
+     - 0
+     - 3,594
+     - 20,623
+   * - 19
+     - 438e5bb
+     - subiaco_rp
+     - whole sign-off run, stopped before the deck check
+     - -32.1 (sign-off)
+     - -1.95
+     - passes
+     - n/a
+     - 0
+     - not recorded
+     - not recorded
+   * - 20
+     - 1923d5d
+     - subiaco_rp
+     - repair on the routed database
+     - -15.4
+     - not recorded
+     - +10.4 (FF)
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+   * - 21
+     - 577288d
+     - subiaco_rp
+     - useful skew and repair on the routed database
+     - -2.1
+     - not recorded
+     - +8.0 (FF)
+     - 90 tracks (global route)
+     - 0
+     - not recorded
+     - not recorded
+   * - 22
+     - 577288d
+     - subiaco_rp
+     - whole sign-off run; deck, slack and port buffers failed
+     - -3.0 (sign-off)
+     - -0.006
+     - +10.6 (sign-off)
+     - n/a
+     - 0
+     - 9,992
+     - 64,413
+   * - 23
+     - 8fd03f5
+     - subiaco_rp
+     - M7 straps 0.64 um, skew from 10 ps early
+     - +0.4
+     - 0
+     - +8.8 (FF)
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+   * - 24
+     - 73be28d
+     - rp_lane
+     - whole sign-off run on the rebuilt lane, SIGNOFF PASS
+     - +56.6 (sign-off)
+     - 0
+     - +2.3 (sign-off)
+     - n/a
+     - 0
+     - 3,615
+     - 20,935
+   * - 25
+     - 8fd03f5
+     - subiaco_rp
+     - whole sign-off run, stopped before mutants and deck; slew and drop failed
+     - passes
+     - 0
+     - passes
+     - n/a
+     - 0
+     - not recorded
+     - not recorded
+   * - 26
+     - ae27e92
+     - subiaco_rp
+     - slew repair, two repair rounds, M7 straps at 5.4 um
+     - -2.6
+     - not recorded
+     - +13.3 (FF)
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+   * - 27
+     - ae27e92
+     - subiaco_rp
+     - whole sign-off run, stopped before the deck check; setup failed
+     - -10.3 (sign-off)
+     - -0.047
+     - passes
+     - n/a
+     - 0
+     - not recorded
+     - not recorded
+   * - 28
+     - 51f7d0e
+     - subiaco_rp
+     - useful skew for every tuple input register ahead of the mean; sign-off slack, electrical and clocks
+     - +2.0 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - 111 tracks (global route)
+     - 0
+     - 10,336
+     - 68,853
 
 Records: :doc:`01_first_synthesis`, :doc:`02_first_placement`, :doc:`03_placement_closure`,
-:doc:`04_first_mutants`, :doc:`05_first_route`.
+:doc:`04_first_mutants`, :doc:`05_first_route`, :doc:`06_first_full_pass`.
