@@ -75,8 +75,9 @@ where that run has not been made yet.
      - serious
      - 0.75% in the lane and 2.25% at the top. Bumps of each rail on a 40 um grid under 16 um pads.
        A trial top goes through the drop check before the outline is frozen.
-     - sign-off ir check at both levels: the lane passes at 0.52% (run 18); the top read 4.65% in
-       run 19 with the lane's sign-off power of 90 mW, and its grid was strengthened (runs 20 to 22)
+     - sign-off ir check at both levels, with the bumps as the top's sources: the lane passes at
+       0.52% (runs 18 and 24); the top read 4.65% in run 19 with the lane's sign-off power of 90 mW,
+       and with its strengthened grid 1.88% on VDD and 1.72% on VSS (run 29)
    * - DR-9
      - One leaf with 90% of T = 32,000 at P = 1,600 gets span 30 at 960 tuples each, and
        partitions 1 and 30 carry about 1.55 shares (1,560 tuples).

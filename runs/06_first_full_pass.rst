@@ -1,4 +1,4 @@
-Runs 12 to 27: both levels to GDS, and the first whole sign-off runs
+Runs 12 to 29: both levels to GDS, and the first whole sign-off runs
 ====================================================================
 
 Both levels were taken from their netlists to a routed, filled database, a final DEF and netlist
@@ -107,12 +107,13 @@ views. Hold buffers count every buffer that repair inserted for hold.
      - 10,556
      - not recorded
 
-Runs 15, 18, 19, 22, 24, 25 and 27 are whole sign-off runs, and their figures are in the runs
+Runs 15, 18, 19, 22, 24, 25, 27 and 29 are whole sign-off runs, and their figures are in the runs
 table.
 Run 15 judged run 13's lane, run 18 the lane of run 16 (SIGNOFF PASS), run 19 the top of run 17
 (stopped before its deck check finished), and run 22 the top of run 21. The fixed feed loop of
 run 20 is among the lane's flow files too, so the lane was rebuilt, and run 24 judged it again
-(SIGNOFF PASS). Run 25 judged the top of run 23 on that lane, and run 27 the top of run 26.
+(SIGNOFF PASS). Run 25 judged the top of run 23 on that lane, run 27 the top of run 26, and run
+29 the top of run 28 (SIGNOFF PASS).
 
 Clock trees and lane feeds
 --------------------------
@@ -185,6 +186,12 @@ to +13.7 ps. The stage now runs twice, and the M7 straps stand at 5.4 um.
 
 Flat timing of run 23's top with run 24's lanes passed in both modes at both corners: setup +14.6
 ps in the functional mode at SS, hold +6.2 ps at FF, the worst hold being inside a lane.
+
+Run 27 passed the drop check at 1.88% with the M7 straps at 5.4 um, and missed setup by 10.3 ps
+on nine tuple inputs into lane 7, where the flow's own report read -2.6 ps. Giving every tuple
+input register that the tree clocks ahead of its mean the useful skew (run 28) closed them, and
+run 29 signed the top off: setup +2.0 ps, hold +7.4 ps, drop 1.88% (VDD) and 1.72% (VSS), no deck
+or router violation, 68,853 placed cells.
 
 What is left
 ------------

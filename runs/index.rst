@@ -418,6 +418,17 @@ overflow until a level is routed, and global routing's overflow after. Cells exc
      - 0
      - 10,336
      - 68,853
+   * - 29
+     - 51f7d0e
+     - subiaco_rp
+     - whole sign-off run of run 28's top, SIGNOFF PASS
+     - +2.0 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - n/a
+     - 0
+     - 10,336
+     - 68,853
 
 Records: :doc:`01_first_synthesis`, :doc:`02_first_placement`, :doc:`03_placement_closure`,
 :doc:`04_first_mutants`, :doc:`05_first_route`, :doc:`06_first_full_pass`.

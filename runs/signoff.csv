@@ -15,3 +15,21 @@ rp_lane,setup_slack_ns,0.056595
 rp_lane,synth_cells,14886
 rp_lane,timed_endpoints,28716
 rp_lane,wire_length_um,158914
+subiaco_rp,bench_cycles,5517
+subiaco_rp,bench_latency_cycles,20
+subiaco_rp,bench_rebalance_cycles,572
+subiaco_rp,bench_tuples_per_kcycle,8000
+subiaco_rp,cell_area_um2,10336
+subiaco_rp,core_area_um2,162584
+subiaco_rp,die_area_um2,166303
+subiaco_rp,die_aspect,2
+subiaco_rp,excepted_endpoints,152
+subiaco_rp,exceptions,7
+subiaco_rp,hold_slack_ns,0.007363
+subiaco_rp,max_delays_ns,7.7027
+subiaco_rp,period_ns,0.9009
+subiaco_rp,power_mw,756.211
+subiaco_rp,setup_slack_ns,0.002018
+subiaco_rp,synth_cells,46758
+subiaco_rp,timed_endpoints,65670
+subiaco_rp,wire_length_um,1.0667e+06
