@@ -51,22 +51,22 @@ early: $(LEVELS:%=early-%)
 early-%: build/%/placed.def
 	$(SIGNOFF) run signoff/$*.toml --early build/$*/placed.def --out build/signoff/$*.early
 
-# Flat timing on the netlists and parasitics of the sign-off subsets above. A corner whose only
-# fault is negative slack passes where signoff/pending lists subiaco_rp:flat_timing.
+# Flat timing on the netlists and parasitics of the sign-off subsets above. Slack items may fail
+# only where scripts/flat_timing.open lists them with a reason; any other fault fails.
 FLAT_CI_LOG = build/flat_timing/ci.log
-flat_ci_slack_only = grep '^flat timing' $(FLAT_CI_LOG) | grep -v ': PASS, ' | \
-	grep -v -E ': FAIL, (setup|hold) -[0-9.]+ ps .*, 0 unconstrained$$'
+FLAT_CI_RUNS = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),build/flat_timing/$(mode)_$(corner).log))
 flat-timing-ci: signoff-layout
 	@mkdir -p build/flat_timing
-	@if $(MAKE) --no-print-directory flat-timing FLAT_LANE_RUN=$(CURDIR)/build/signoff/rp_lane.layout \
-		FLAT_TOP_RUN=$(CURDIR)/build/signoff/subiaco_rp.layout > $(FLAT_CI_LOG) 2>&1; then \
-		grep '^flat timing' $(FLAT_CI_LOG); \
-	elif [ "$$(grep -c '^flat timing' $(FLAT_CI_LOG))" -eq 4 ] && ! $(flat_ci_slack_only) && \
-		grep -q '^subiaco_rp:flat_timing ' signoff/pending; then \
-		grep '^flat timing' $(FLAT_CI_LOG); echo "flat-timing-ci: negative slack listed in signoff/pending"; \
-	else \
-		tail -20 $(FLAT_CI_LOG); echo "flat-timing-ci: failed" >&2; exit 1; \
-	fi
+	-$(MAKE) --no-print-directory flat-timing FLAT_LANE_RUN=$(CURDIR)/build/signoff/rp_lane.layout \
+		FLAT_TOP_RUN=$(CURDIR)/build/signoff/subiaco_rp.layout > $(FLAT_CI_LOG) 2>&1
+	grep '^flat timing' $(FLAT_CI_LOG)
+	python3 scripts/flat_timing_listed.py scripts/flat_timing.open $(FLAT_CI_RUNS)
+	mkdir -p build/flat_timing/listed_bad
+	printf 'FAIL hold: worst slack -1.0 ps, 1 failing endpoints\nflat timing func FF: FAIL, hold -1.0 ps\n' \
+		> build/flat_timing/listed_bad/func_FF.log
+	@if python3 scripts/flat_timing_listed.py scripts/flat_timing.open build/flat_timing/listed_bad/func_FF.log; then \
+		echo "flat-timing-ci: an unlisted hold miss passed" >&2; exit 1; \
+	else echo "flat-timing-ci: the unlisted hold miss failed, as it must"; fi
 	$(MAKE) --no-print-directory flat-timing-bad FLAT_LANE_RUN=$(CURDIR)/build/signoff/rp_lane.layout \
 		FLAT_TOP_RUN=$(CURDIR)/build/signoff/subiaco_rp.layout
 
