@@ -34,3 +34,10 @@ name = "clk"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze: 62% starting utilization gives 54.864 x 192.24 um (10,547 um2).
+# The window holds the start within one point of 62%.
+[[goal]]
+figure = "die_area_um2"
+min = 10380
+max = 10720

@@ -73,3 +73,9 @@ min = 8000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 22
+
+# Outline at RTL freeze: eight lanes of 54.864 x 192.24 um in one row with plain channels, the
+# south and north bands, and the 2:1 rectangle give 576.72 x 288.36 um (166,303 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 166500
