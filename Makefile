@@ -69,6 +69,8 @@ flat-timing-ci: signoff-layout
 	else echo "flat-timing-ci: the unlisted hold miss failed, as it must"; fi
 	$(MAKE) --no-print-directory flat-timing-bad FLAT_LANE_RUN=$(CURDIR)/build/signoff/rp_lane.layout \
 		FLAT_TOP_RUN=$(CURDIR)/build/signoff/subiaco_rp.layout
+	$(MAKE) --no-print-directory flat-timing-planted FLAT_LANE_RUN=$(CURDIR)/build/signoff/rp_lane.layout \
+		FLAT_TOP_RUN=$(CURDIR)/build/signoff/subiaco_rp.layout
 
 # Own checks of netlists and layouts
 checks: check-slvt-bad reset-check reset-check-bad scan-shift scan-shift-bad check-layout check-route \

@@ -66,8 +66,14 @@ foreach macro {fakeram_32x46 fakeregfile_64x64 fakeram7_128x64 fakeram_256x64 fa
 # Port budgets
 # Every lane port is registered on both sides of the boundary. The top's register and its wire
 # across the die take 60% of the period outside the lane, and the lane's own pin path the rest.
-source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+# A session may name the reference register in port_reference (clock to clock pin), as the
+# hand-off constraints do.
+if {[info exists ::port_reference]} {
+    set outside [list -clock clk -reference_pin [get_pins [dict get $::port_reference clk]]]
+} else {
+    source /opt/signoff/sdc.tcl
+    set outside [at_mean_arrival clk]
+}
 set boundary [expr {0.6 * $period}]
 set_input_delay {*}$outside -max $boundary $inputs
 set_input_delay {*}$outside -min 0 $inputs

@@ -74,10 +74,17 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Port budgets from the mean clock arrival at the registers
-source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival clk]
-set axi_outside [at_mean_arrival axi_clk]
+# Port budgets from the mean clock arrival at the top's own registers. A session may name the
+# reference register of each clock in port_reference (clock to clock pin), as the hand-off
+# constraints and flat timing do, where the lanes' registers would otherwise move the mean.
+if {[info exists ::port_reference]} {
+    set core_outside [list -clock clk -reference_pin [get_pins [dict get $::port_reference clk]]]
+    set axi_outside [list -clock axi_clk -reference_pin [get_pins [dict get $::port_reference axi_clk]]]
+} else {
+    source /opt/signoff/sdc.tcl
+    set core_outside [at_mean_arrival clk]
+    set axi_outside [at_mean_arrival axi_clk]
+}
 
 # Tuple ports, the abutting scan engine
 set_input_delay {*}$core_outside -max 405 $tuple_inputs

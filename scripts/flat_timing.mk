@@ -26,6 +26,7 @@ FLAT_TOP_NETLIST ?= $(FLAT_TOP_RUN)/layout/final.v
 FLAT_TOP_PARASITICS_SS ?= $(FLAT_TOP_RUN)/parasitics/SS.spef
 FLAT_TOP_PARASITICS_FF ?= $(FLAT_TOP_RUN)/parasitics/FF.spef
 FLAT_WITHOUT_TOP_PARASITICS ?= 0
+FLAT_PLANTED_HOLD ?= 0
 FLAT_OUT ?= $(FLAT_ROOT)/build/flat_timing
 FLAT_SDC = $(FLAT_ROOT)/constraints/subiaco_rp.sdc
 
@@ -54,13 +55,14 @@ flat_run = SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBERTY="$(strip $(call flat_
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS_$(2)) \
 	FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_PARASITICS=$(FLAT_LANE_PARASITICS_$(2)) \
 	FLAT_WITHOUT_TOP_PARASITICS=$(FLAT_WITHOUT_TOP_PARASITICS) FLAT_SDC=$(FLAT_SDC) \
+	FLAT_REFERENCE_SDC=$(FLAT_TOP_RUN)/timing/$(1)/$(2)/effective.sdc FLAT_PLANTED_HOLD=$(FLAT_PLANTED_HOLD) \
 	FLAT_REPORT=$(FLAT_OUT)/$(1)_$(2).rpt \
 	$(STA) -no_init -no_splash -threads $(FLAT_THREADS) -exit $(FLAT_ROOT)/scripts/flat_timing.tcl \
 	> $(FLAT_OUT)/$(1)_$(2).log 2>&1 || status=1; \
 	grep '^flat timing' $(FLAT_OUT)/$(1)_$(2).log || \
 	echo "flat timing $(1) $(2): ERROR, $$(grep -m1 '^Error' $(FLAT_OUT)/$(1)_$(2).log || tail -1 $(FLAT_OUT)/$(1)_$(2).log)";
 
-.PHONY: flat-timing flat-timing-development flat-timing-bad
+.PHONY: flat-timing flat-timing-development flat-timing-bad flat-timing-planted
 
 flat-timing: $(foreach corner,$(FLAT_CORNERS),$(call flat_sequential,$(corner)))
 	@mkdir -p $(FLAT_OUT)
@@ -81,4 +83,17 @@ flat-timing-bad:
 		echo "flat-timing-bad: the run failed on the missing lane parasitics, as it must"; \
 	else \
 		echo "flat-timing-bad: the run failed for another reason" >&2; tail -5 $(FLAT_BAD)/func_SS.log >&2; exit 1; \
+	fi
+
+# The run must fail on a planted hold miss: 40 ps more hold uncertainty than the specification's
+FLAT_PLANTED = $(FLAT_OUT)/planted
+flat-timing-planted:
+	@rm -rf $(FLAT_PLANTED)
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing FLAT_MODES=func FLAT_CORNERS=FF \
+		FLAT_OUT=$(FLAT_PLANTED) FLAT_PLANTED_HOLD=40; then \
+		echo "flat-timing-planted: the run passed a planted hold miss" >&2; exit 1; \
+	elif grep -q '^FAIL hold: worst slack -' $(FLAT_PLANTED)/func_FF.log; then \
+		echo "flat-timing-planted: the run failed on the planted hold miss, as it must"; \
+	else \
+		echo "flat-timing-planted: the run failed for another reason" >&2; tail -5 $(FLAT_PLANTED)/func_FF.log >&2; exit 1; \
 	fi

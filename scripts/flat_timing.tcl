@@ -146,16 +146,47 @@ if {[dict size $partial]} {
 }
 set loaded [clock seconds]
 
+# Port reference
+# Port budgets count from the clock arrival at the top's own registers, which chip integration
+# balances to. Here the lanes' registers would join the mean, so the reference register of each
+# clock is taken from the constraints that the top's sign-off run resolved at this mode and corner.
+set reference_sdc $::env(FLAT_REFERENCE_SDC)
+if {![file isfile $reference_sdc]} {
+    error "missing input $reference_sdc"
+}
+set ::port_reference {}
+set reference_file [open $reference_sdc]
+while {[gets $reference_file line] >= 0} {
+    if {[regexp {^set_(?:input|output)_delay .*-clock \[get_clocks \{(\S+)\}\].* -reference_pin \[get_pins \{(\S+)\}\]} \
+             $line -> clock pin]} {
+        dict lappend references $clock $pin
+    }
+}
+close $reference_file
+foreach clock {clk axi_clk} {
+    if {![info exists references] || ![dict exists $references $clock]} {
+        error "no reference pin for $clock in $reference_sdc"
+    }
+    set pins [lsort -unique [dict get $references $clock]]
+    if {[llength $pins] != 1} {
+        error "[llength $pins] reference pins for $clock in $reference_sdc"
+    }
+    dict set ::port_reference $clock [lindex $pins 0]
+}
+
 # Constraints
-# The top's SDC drives the lanes' clocks, so the lane's own SDC is not read. Clocks are
-# propagated, and port budgets count from the mean arrival of the built tree. Note that here the
-# mean takes in the lanes' registers and SRAM clock pins too, so port paths can differ from the
-# top's own sign-off, which sees only the top's registers.
+# The top's SDC drives the lanes' clocks, so the lane's own SDC is not read.
 set ::clock_tree_built 1
 foreach line [warnings [capture { source $sdc }]] {
     lappend failures "SDC: $line"
 }
 set_propagated_clock [all_clocks]
+
+# A planted miss, for the test that this script fails on one
+set planted_hold [expr {[info exists ::env(FLAT_PLANTED_HOLD)] ? $::env(FLAT_PLANTED_HOLD) : 0}]
+if {$planted_hold != 0} {
+    set_clock_uncertainty -hold [expr {8 + $planted_hold}] [get_clocks {clk axi_clk}]
+}
 
 # The SRAM macros have a typical view only. The lane's SDC derates them, and the top's SDC
 # never sees them, so their derate is repeated here.
@@ -319,6 +350,21 @@ foreach library $libraries {
     puts $out "  liberty          [input_line $library]"
 }
 puts $out "  lanes            [llength $lanes]: [join $lane_names {, }]"
+dict for {clock pin} $::port_reference {
+    set arrival [capture { report_arrival -digits 1 [get_pins $pin] }]
+    set latency "unknown"
+    regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $arrival -> early late
+    if {[info exists late]} {
+        set latency "[format %.1f [expr {($early + $late) / 2.0}]] ps"
+        unset early late
+    } else {
+        lappend failures "no rising arrival of $clock at its reference pin $pin"
+    }
+    puts $out "  port reference   $clock at $pin, clock arrival $latency"
+}
+if {$planted_hold != 0} {
+    puts $out "  planted miss     hold uncertainty raised by $planted_hold ps"
+}
 puts $out "  cells            [sta::network_leaf_instance_count] leaf instances"
 if {[llength $physical_cells]} {
     puts $out "  no timing view   [join [lsort $physical_cells] {, }] (physical only)"
