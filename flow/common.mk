@@ -8,6 +8,10 @@ export ASAP7_USE_VT = RVT LVT
 # Timing at the slow corner
 export CORNER = WC
 
+# Wire values for estimates, loaded by every stage
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
+export ESTIMATE_TCL ?= $(FLOW_DIR)/estimates.tcl
+
 # Lane sizing, and the top's bands around the lane row
 export LANE_UTILIZATION = 62
 
@@ -23,11 +27,17 @@ export TOP_NORTH_BAND = 40
 export TOP_CHANNEL = 8.208
 export TOP_SIDE_MARGIN = 4
 export TOP_CORE_MARGIN = 2.16
+# The tuple pins' wires fan out along the south edge, so the rows start this much higher there
+export TOP_SOUTH_ROWS_CLEAR = 4.32
 
 # The middle of the south band, as a share of the die width, carries the tuple wires that cross
 # the die, so its cells stay sparse (density in percent)
 export TOP_SOUTH_MIDDLE_SPAN = 0.25
 export TOP_SOUTH_MIDDLE_DENSITY = 20
+
+# Just above the lanes' halo the north band stays sparse (density in percent)
+export TOP_NORTH_PIN_BAND = 6.48
+export TOP_NORTH_PIN_DENSITY = 40
 
 # Keep-out around every macro
 export MACRO_ROWS_HALO_X = 2.16

@@ -1,8 +1,4 @@
-# Clock tree: wire model and the SRAMs' clock pins, ahead of the tree builder
-
-# Clock wires are routed on M4 and up, so leaf nets are estimated with M4 and M5 rather than the
-# platform's average clock wire, which has about 2.5 times their resistance.
-set_wire_rc -clock -layers {M4 M5}
+# Clock tree: the SRAMs' clock pins, ahead of the tree builder
 
 # The tree builder would give the SRAMs a tree of their own, clocked well apart from the registers.
 # We take their clock pins off the clock nets here, and cts.tcl joins them to the register tree.

@@ -9,14 +9,13 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 
-# Estimates before routing take the clock wires as the tree step does
+# Estimates before routing, with the wire values that every stage loads
 if { $::env(STAGE_PARASITICS) == "extraction" } {
   set spef $::env(RESULTS_DIR)/$::env(STAGE_NAME)_$::env(CORNER).spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   read_spef $spef
 } else {
-  set_wire_rc -clock -layers {M4 M5}
   estimate_parasitics -$::env(STAGE_PARASITICS)
 }
 

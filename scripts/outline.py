@@ -151,7 +151,8 @@ def top_outline(lane_lef):
     print("# north band %.2f um, west margin %.3f um, aspect %.4f" % (north, west, die_width / die_height))
     print("export DIE_AREA = 0 0 %.3f %.3f" % (die_width, die_height))
     print("export CORE_AREA = %.3f %.3f %.3f %.3f"
-          % (core_margin, core_margin, die_width - core_margin, die_height - core_margin))
+          % (core_margin, core_margin + setting("TOP_SOUTH_ROWS_CLEAR"), die_width - core_margin,
+             die_height - core_margin))
     print("export TOP_LANE_ORIGIN = %.3f %.3f" % (west, snap_up(south, Y_GRID)))
 
 

@@ -20,6 +20,10 @@ export PDN_TCL = $(FLOW_DIR)/rp_lane/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
+# Keep-out beside the macro columns' pin faces: the counter banks' 256 read wires run along the
+# east face to the read select, and at 2.16 um the router had one track too few there
+export MACRO_ROWS_HALO_X = 3.24
+
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl

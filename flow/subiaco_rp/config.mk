@@ -17,6 +17,9 @@ export ADDITIONAL_LIBS = $(LANE_VIEWS)/rp_lane_$(LANE_VIEW_$(CORNER)).lib
 export ADDITIONAL_GDS = $(ROOT)/build/rp_lane/layout/final.gds
 
 # Floorplan: a 2:1 die around the lane row
+# The broadcast buses to the lanes' north pins run along the lane edge, and their repair buffers
+# lined up in the first rows above it, so rows stay clear for 4.32 um north and south of each lane.
+export MACRO_ROWS_HALO_Y = 4.32
 include $(ROOT)/build/subiaco_rp/outline.mk
 export FOOTPRINT_TCL = $(FLOW_DIR)/subiaco_rp/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
@@ -47,10 +50,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_VIEWS)/rp_lane_ss.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/rp_lane_ff.lib
 
 # Global route
-# The global router's clock wires spread the registers' latency by up to 160 ps, about twice what
-# the routed tree shows, and repair against them took 11,600 hold buffers. Repair waits for the
-# routed database (flow/subiaco_rp/eco.tcl).
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair at global route, on estimates that follow the extraction rules, and the last ps on the
+# routed database (flow/subiaco_rp/eco.tcl)
 
 # Repair after routing took out the port buffers of tin_rid[117] and tout_ready[3], and every
 # port needs one, so repair keeps its buffers, and flow/subiaco_rp/eco.tcl puts back any that go missing.

@@ -41,3 +41,20 @@ for { set i 1 } { $i < [llength $lanes] } { incr i } {
 set south_west [expr { $die_width * (1 - $::env(TOP_SOUTH_MIDDLE_SPAN)) / 2 }]
 create_blockage -region [list $south_west 0 [expr { $die_width - $south_west }] $y] \
   -max_density $::env(TOP_SOUTH_MIDDLE_DENSITY)
+
+# Low cell density in the north band just above the rows that the lanes' halo cuts, over the whole
+# core width, and in the side margins beside the lanes' top corners, where the margins' logic meets
+# the band's
+set core [$block getCoreArea]
+set core_west [expr { [$core xMin] / double($dbu) }]
+set core_east [expr { [$core xMax] / double($dbu) }]
+set lane_row_east [expr { $x + [llength $lanes] * $lane_width + ([llength $lanes] - 1) * $channel }]
+set lane_top [expr { $y + $lane_height }]
+set band $::env(TOP_NORTH_PIN_BAND)
+set band_south [expr { $lane_top + $::env(MACRO_ROWS_HALO_Y) }]
+set density $::env(TOP_NORTH_PIN_DENSITY)
+create_blockage -region [list $core_west $band_south $core_east [expr { $band_south + $band }]] -max_density $density
+create_blockage -region [list $core_west [expr { $lane_top - $band }] [expr { $x - $::env(MACRO_ROWS_HALO_X) }] \
+  $band_south] -max_density $density
+create_blockage -region [list [expr { $lane_row_east + $::env(MACRO_ROWS_HALO_X) }] [expr { $lane_top - $band }] \
+  $core_east $band_south] -max_density $density
