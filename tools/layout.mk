@@ -15,13 +15,15 @@ LANE_VIEWS = $(LAYOUT_ROOT)/build/rp_lane/views
 LANE_ABSTRACT_LEF = $(LANE_VIEWS)/rp_lane.lef
 
 LAYOUT_PLATFORM = $(LAYOUT_ROOT)/build/platform/asap7_rvt_lvt
-LAYOUT_SOURCES = $(wildcard $(LAYOUT_ROOT)/flow/*.mk $(LAYOUT_ROOT)/flow/*.tcl $(LAYOUT_ROOT)/scripts/outline.py)
+LAYOUT_SOURCES = $(wildcard $(LAYOUT_ROOT)/flow/*.mk $(LAYOUT_ROOT)/flow/*.tcl $(LAYOUT_ROOT)/scripts/outline.py) \
+	$(LAYOUT_ROOT)/tools/estimates.tcl
 
-# One OpenROAD-flow-scripts call for a level: $(call layout_flow,LEVEL,NETLIST,SDC,TARGETS)
-layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# One OpenROAD-flow-scripts call for a level: $(call layout_flow,LEVEL,NETLIST,SDC,TARGETS).
+# The flow's Makefile runs its targets one at a time, whatever -j the caller runs with.
+layout_flow = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/$(1)/config.mk ROOT=$(LAYOUT_ROOT) \
 	WORK_HOME=$(LAYOUT_ROOT)/build/$(1)/orfs FLOW_HOME=$(FLOW_HOME) \
-	OPENROAD_EXE=$(LAYOUT_PNR) NUM_CORES=$(LAYOUT_THREADS) \
+	OPENROAD_EXE=$(LAYOUT_PNR) NUM_CORES=$(LAYOUT_THREADS) ESTIMATE_TCL=$(LAYOUT_ROOT)/tools/estimates.tcl \
 	SYNTH_NETLIST_FILES=$(2) SDC_FILE=$(3) $(4)
 layout_results = $(LAYOUT_ROOT)/build/$(1)/orfs/results/asap7/$(1)/base
 

@@ -24,6 +24,7 @@ SLOW_LIBS = $(foreach vt,RVT LVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildc
 synth: synth-rp_lane synth-subiaco_rp
 
 equiv: equiv-rp_lane equiv-subiaco_rp
+EQUIV_THREADS ?= 4
 
 # Synthesis of one level
 # The netlist keeps every RTL register; inferred clock gates get their test enable on scan_en.
@@ -76,7 +77,7 @@ equiv-$(1): build/$(1)/synth/synth.v
 		"constants: {scan_en: 0}" \
 		$$(if $$(filter-out 1,$$(words $$(CLOCKS_$(1)))),"control_rule: off") \
 		"hints: ['in/stages', 'in/hints']" \
-		"threads: 8" \
+		"threads: $(EQUIV_THREADS)" \
 		"budget_wall_s: $(EQUIV_WALL_S)" \
 		"report_json: report.json" \
 		"log_file: eqcheck.log" \
