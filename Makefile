@@ -1,6 +1,7 @@
 # Subiaco-RP: build, checks and sign-off of both levels
 #
-# make test      what continuous integration runs
+# make test      what continuous integration runs, its steps side by side
+# make signoff   every level from a clean checkout to GDS, the whole sign-off runs and own scripts
 # make place     synthesis and placement of the lane, then of the top
 # make final     both levels routed, with DEF, GDS and netlist under build/LEVEL/layout
 # make handoff   the lane's views for the top, then the top's final layout
@@ -11,6 +12,7 @@ export TMPDIR := /tmp
 
 LEVELS = rp_lane subiaco_rp
 SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 3
 
 include scripts/scripts.mk
 include scripts/check_layout.mk
@@ -20,9 +22,18 @@ include tools/reset_check.mk
 include tools/scan_shift.mk
 include scripts/flat_timing.mk
 
-.PHONY: test model-test cases-check bench early signoff-layout flat-timing-ci checks equiv-last vt-mix-final handoff
+.PHONY: test ci model-test cases-check bench early signoff-layout flat-timing-ci checks equiv-last \
+	vt-mix-final handoff signoff signoff-scripts measures
 
-test: model-test cases-check bench place final checks early signoff-layout flat-timing-ci equiv-last vt-mix-final
+# Continuous integration. Steps run side by side at pinned thread counts: the sign-off bench of
+# each level at SIGNOFF_CORES, the layout flow at LAYOUT_THREADS, later the layout subsets and
+# flat timing. The longest steps come first in the list, so they start first.
+CI_JOBS ?= 5
+test:
+	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target ci
+
+ci: bench-subiaco_rp bench-rp_lane final model-test cases-check signoff-layout flat-timing-ci early \
+	checks equiv-last vt-mix-final
 
 # Reference model and the vectors it writes
 model-test:
@@ -35,15 +46,20 @@ cases-check:
 bench: $(LEVELS:%=bench-%)
 
 bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/signoff/$*.bench
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
+		--out build/signoff/$*.bench
 
-# Sign-off subset on each level's final layout: constraints, exceptions, macros, supplies, routing
-# and slack, with anything that fails listed in signoff/pending
-signoff-layout: $(LEVELS:%=signoff-layout-%)
+# Sign-off subsets on each level's final layout, anything that fails listed in signoff/pending:
+# constraints, exceptions, macros, supplies and routing in one run, slack in another, whose
+# netlist, parasitics and constraints flat timing reads
+signoff-layout: $(LEVELS:%=signoff-layout-%) $(LEVELS:%=signoff-slack-%)
 
 signoff-layout-%: build/%/layout/final.def
-	$(SIGNOFF) run signoff/$*.toml --only constrained,exceptions,macros,grid,routing,slack \
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only constrained,exceptions,macros,grid,routing \
 		--out build/signoff/$*.layout
+
+signoff-slack-%: build/%/layout/final.def
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only slack --out build/signoff/$*.slack
 
 # Constraints and taps of each placed level
 early: $(LEVELS:%=early-%)
@@ -55,10 +71,10 @@ early-%: build/%/placed.def
 # only where scripts/flat_timing.open lists them with a reason; any other fault fails.
 FLAT_CI_LOG = build/flat_timing/ci.log
 FLAT_CI_RUNS = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),build/flat_timing/$(mode)_$(corner).log))
-flat-timing-ci: signoff-layout
+FLAT_CI_RUNS_FROM = FLAT_LANE_RUN=$(CURDIR)/build/signoff/rp_lane.slack FLAT_TOP_RUN=$(CURDIR)/build/signoff/subiaco_rp.slack
+flat-timing-ci: signoff-slack-rp_lane signoff-slack-subiaco_rp
 	@mkdir -p build/flat_timing
-	-$(MAKE) --no-print-directory flat-timing FLAT_LANE_RUN=$(CURDIR)/build/signoff/rp_lane.layout \
-		FLAT_TOP_RUN=$(CURDIR)/build/signoff/subiaco_rp.layout > $(FLAT_CI_LOG) 2>&1
+	-$(MAKE) --no-print-directory flat-timing $(FLAT_CI_RUNS_FROM) > $(FLAT_CI_LOG) 2>&1
 	grep '^flat timing' $(FLAT_CI_LOG)
 	python3 scripts/flat_timing_listed.py scripts/flat_timing.open $(FLAT_CI_RUNS)
 	mkdir -p build/flat_timing/listed_bad
@@ -67,16 +83,25 @@ flat-timing-ci: signoff-layout
 	@if python3 scripts/flat_timing_listed.py scripts/flat_timing.open build/flat_timing/listed_bad/func_FF.log; then \
 		echo "flat-timing-ci: an unlisted hold miss passed" >&2; exit 1; \
 	else echo "flat-timing-ci: the unlisted hold miss failed, as it must"; fi
-	$(MAKE) --no-print-directory flat-timing-bad FLAT_LANE_RUN=$(CURDIR)/build/signoff/rp_lane.layout \
-		FLAT_TOP_RUN=$(CURDIR)/build/signoff/subiaco_rp.layout
-	$(MAKE) --no-print-directory flat-timing-planted FLAT_LANE_RUN=$(CURDIR)/build/signoff/rp_lane.layout \
-		FLAT_TOP_RUN=$(CURDIR)/build/signoff/subiaco_rp.layout
+	$(MAKE) --no-print-directory flat-timing-bad $(FLAT_CI_RUNS_FROM)
+	$(MAKE) --no-print-directory flat-timing-planted $(FLAT_CI_RUNS_FROM)
 
 # Own checks of netlists and layouts
+LANE_FINAL = build/rp_lane/layout/final.def
+TOP_FINAL = build/subiaco_rp/layout/final.def
 checks: check-slvt-bad reset-check reset-check-bad scan-shift scan-shift-bad check-layout check-route \
-	check-layout-bad check-bumps
+	check-layout-bad check-bumps $(LANE_FINAL) $(TOP_FINAL)
 	$(MAKE) check-slvt FILES="$(foreach level,$(LEVELS),build/$(level)/synth/synth.v build/$(level)/placed.v \
 		build/$(level)/placed.def build/$(level)/layout/final.v build/$(level)/layout/final.def)"
+
+# What these checks read, for runs side by side
+check-layout-rp_lane: build/rp_lane/placed.def
+check-layout-subiaco_rp: build/subiaco_rp/placed.def
+check-route-rp_lane: $(LANE_FINAL)
+check-route-subiaco_rp: $(TOP_FINAL)
+check-layout-bad: $(LANE_FINAL) build/subiaco_rp/placed.def
+scan-shift-rp_lane scan-shift-bad: $(LANE_FINAL)
+scan-shift-subiaco_rp: $(LANE_FINAL) $(TOP_FINAL)
 
 # The bump feed points of the top's drop check follow its M9 straps
 check-bumps: build/subiaco_rp/layout/final.def
@@ -86,12 +111,50 @@ bumps: build/subiaco_rp/layout/final.def
 	python3 scripts/bumps.py build/subiaco_rp/layout/final.def signoff/subiaco_rp.bumps.toml
 
 # The last netlist of the flow at each level against the RTL
-equiv-last:
-	$(MAKE) equiv-rp_lane NETLIST=build/rp_lane/layout/final.v
-	$(MAKE) equiv-subiaco_rp NETLIST=build/subiaco_rp/layout/final.v
+equiv-last: $(LEVELS:%=equiv-last-%)
 
-vt-mix-final:
-	$(MAKE) vt-mix VT_MIX_INPUT_rp_lane=build/rp_lane/layout/final.def VT_MIX_INPUT_subiaco_rp=build/subiaco_rp/layout/final.def
+equiv-last-%: build/%/layout/final.def
+	$(MAKE) --no-print-directory equiv-$* NETLIST=build/$*/layout/final.v
+
+vt-mix-final: $(LANE_FINAL) $(TOP_FINAL)
+	$(MAKE) vt-mix VT_MIX_INPUT_rp_lane=$(LANE_FINAL) VT_MIX_INPUT_subiaco_rp=$(TOP_FINAL)
+
+# Measures that sign-off does not make: starting and placed utilization, channel widths, and the
+# skew and insertion delay of each level's clock tree
+measures: build/rp_lane/floorplan.def $(LANE_FINAL) $(TOP_FINAL)
+	@mkdir -p build/signoff
+	set -o pipefail; { \
+		python3 scripts/check_utilization.py rp_lane floorplan build/rp_lane/floorplan.def && \
+		python3 scripts/check_utilization.py rp_lane placed build/rp_lane/placed.def && \
+		python3 scripts/check_utilization.py rp_lane placed $(LANE_FINAL) && \
+		python3 scripts/check_utilization.py subiaco_rp placed build/subiaco_rp/placed.def && \
+		python3 scripts/check_utilization.py subiaco_rp placed $(TOP_FINAL) && \
+		python3 scripts/check_channels.py $(TOP_FINAL) && \
+		python3 scripts/clock_measures.py $(foreach level,$(LEVELS),$(foreach corner,WC BC,\
+			$(level)=build/$(level)/reports/route_$(corner).rpt)); } | tee build/signoff/measures.txt
+
+# Sign-off of one build: both levels to GDS, the top's repair stages and the lane's views
+# included, the whole sign-off run of the lane and then of the top with the release bars, and the
+# project's own scripts. Only a last line of SIGNOFF PASS passes a level. Outside CI.
+SIGNOFF_RUN_FLAGS ?= --release --record
+SIGNOFF_WHOLE_CORES ?= 8
+signoff:
+	$(MAKE) --no-print-directory final views-rp_lane
+	@mkdir -p build/signoff
+	set -o pipefail; $(foreach level,$(LEVELS),\
+		$(SIGNOFF) run signoff/$(level).toml -j $(SIGNOFF_WHOLE_CORES) $(SIGNOFF_RUN_FLAGS) \
+			--out build/signoff/$(level) 2>&1 | tee build/signoff/$(level).log && \
+		test "$$(tail -1 build/signoff/$(level).log)" = "SIGNOFF PASS" &&) true
+	$(MAKE) --no-print-directory signoff-scripts
+
+signoff-scripts: reset-check reset-check-bad scan-shift scan-shift-bad check-layout check-route \
+	check-layout-bad check-bumps check-slvt-bad measures
+	$(MAKE) check-slvt FILES="$(foreach level,$(LEVELS),build/$(level)/synth/synth.v build/$(level)/placed.v \
+		build/$(level)/placed.def build/$(level)/layout/final.v build/$(level)/layout/final.def)"
+	$(MAKE) --no-print-directory flat-timing
+	$(MAKE) --no-print-directory flat-timing-planted
+	$(MAKE) --no-print-directory flat-timing-bad
+	$(MAKE) --no-print-directory vt-mix-final
 
 # Hand-off: the lane's views, and both levels' final layouts
 handoff: views-rp_lane final-subiaco_rp

@@ -2,7 +2,7 @@
 
 FLAT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 STA ?= sta
-FLAT_THREADS ?= 4
+FLAT_THREADS ?= 3
 FLAT_MODES ?= func shift
 FLAT_CORNERS ?= SS FF
 
@@ -50,7 +50,7 @@ $(FLAT_LIBERTY_COPIES)/%.lib: $(FLAT_LIBERTY_DIR)/%.lib
 	@! grep -A1 'timing_type : combinational_fall;' $@.new | grep -q '$(ICG_CONDITION)'
 	@mv $@.new $@
 
-# $(call flat_run,MODE,CORNER): one session with one corner loaded, then its summary line
+# $(call flat_run,MODE,CORNER): one session with one corner loaded, in the background
 flat_run = SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBERTY="$(strip $(call flat_liberty,$(2)))" \
 	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS_$(2)) \
 	FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_PARASITICS=$(FLAT_LANE_PARASITICS_$(2)) \
@@ -58,15 +58,21 @@ flat_run = SIGNOFF_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBERTY="$(strip $(call flat_
 	FLAT_REFERENCE_SDC=$(FLAT_TOP_RUN)/timing/$(1)/$(2)/effective.sdc FLAT_PLANTED_HOLD=$(FLAT_PLANTED_HOLD) \
 	FLAT_REPORT=$(FLAT_OUT)/$(1)_$(2).rpt \
 	$(STA) -no_init -no_splash -threads $(FLAT_THREADS) -exit $(FLAT_ROOT)/scripts/flat_timing.tcl \
-	> $(FLAT_OUT)/$(1)_$(2).log 2>&1 || status=1; \
-	grep '^flat timing' $(FLAT_OUT)/$(1)_$(2).log || \
+	> $(FLAT_OUT)/$(1)_$(2).log 2>&1 & sessions="$$sessions $$!";
+
+# $(call flat_summary,MODE,CORNER): the session's summary line, or its first error
+flat_summary = grep '^flat timing' $(FLAT_OUT)/$(1)_$(2).log || \
 	echo "flat timing $(1) $(2): ERROR, $$(grep -m1 '^Error' $(FLAT_OUT)/$(1)_$(2).log || tail -1 $(FLAT_OUT)/$(1)_$(2).log)";
 
 .PHONY: flat-timing flat-timing-development flat-timing-bad flat-timing-planted
 
+# Sessions of all modes and corners run side by side, each at FLAT_THREADS
+
 flat-timing: $(foreach corner,$(FLAT_CORNERS),$(call flat_sequential,$(corner)))
 	@mkdir -p $(FLAT_OUT)
-	@status=0; $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(call flat_run,$(mode),$(corner)))) \
+	@status=0; sessions=""; $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(call flat_run,$(mode),$(corner)))) \
+	for session in $$sessions; do wait $$session || status=1; done; \
+	$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(call flat_summary,$(mode),$(corner)))) \
 	exit $$status
 
 flat-timing-development:
