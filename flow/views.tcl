@@ -1,4 +1,4 @@
-# Hand-off views of the routed lane at the one corner that the session reads
+# Hand-off views of a routed level at the one corner that the session reads
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/clock_latency.tcl
@@ -19,13 +19,15 @@ read_spef $::env(VIEW_DIR)/${name}.spef
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $name $::env(VIEW_DIR)/${name}.lib
 
-# Register latency for the top's tree
-set latency [mean_register_latency clk]
-set file [open $::env(VIEW_DIR)/${name}_latency.mk w]
-puts $file "# Mean clock latency of the lane's registers, written by flow/views.tcl"
-puts $file "export LANE_CLOCK_LATENCY_$::env(CORNER) = [format %.1f $latency]"
-close $file
+# Register latency for the top's tree, wanted of the lane only (VIEW_LATENCY=0 at the top)
+if { ![info exists ::env(VIEW_LATENCY)] || $::env(VIEW_LATENCY) } {
+  set latency [mean_register_latency clk]
+  set file [open $::env(VIEW_DIR)/${name}_latency.mk w]
+  puts $file "# Mean clock latency of the lane's registers, written by flow/views.tcl"
+  puts $file "export LANE_CLOCK_LATENCY_$::env(CORNER) = [format %.1f $latency]"
+  close $file
+}
 
 if { $::env(VIEW_LEF) } {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/rp_lane.lef
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
 }
