@@ -2,7 +2,7 @@
 
 PLATFORM_DIR ?= $(CURDIR)/build/platform/asap7_rvt_lvt
 
-.PHONY: platform check-slvt check-slvt-bad vt-mix
+.PHONY: platform check-slvt check-slvt-bad vt-mix vt-mix-report vt-mix-report-check vt-mix-report-bad
 
 # RVT and LVT platform
 platform: $(PLATFORM_DIR)/config.mk
@@ -34,3 +34,28 @@ vt-mix: vt-mix-rp_lane vt-mix-subiaco_rp
 vt-mix-%: $(PLATFORM_DIR)/config.mk
 	python3 scripts/vt_mix.py $(VT_MIX_INPUT_$*) --level $* --lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*.lef) \
 		--output build/$*/vt_mix.rpt
+
+# Vt mix reports of the final layouts, committed under doc/: written, checked against the DEF, and
+# the check seen failing on a report with one count changed
+VT_MIX_FINAL_rp_lane ?= build/rp_lane/layout/final.def
+VT_MIX_FINAL_subiaco_rp ?= build/subiaco_rp/layout/final.def
+VT_MIX_LEFS = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*.lef)
+
+vt-mix-report: $(PLATFORM_DIR)/config.mk
+	python3 scripts/vt_mix.py $(VT_MIX_FINAL_rp_lane) --level rp_lane --lef $(VT_MIX_LEFS) --output doc/vt_mix_rp_lane.txt
+	python3 scripts/vt_mix.py $(VT_MIX_FINAL_subiaco_rp) --level subiaco_rp --lef $(VT_MIX_LEFS) --output doc/vt_mix_subiaco_rp.txt
+
+vt-mix-report-check: $(PLATFORM_DIR)/config.mk
+	python3 scripts/vt_mix.py $(VT_MIX_FINAL_rp_lane) --level rp_lane --lef $(VT_MIX_LEFS) --check doc/vt_mix_rp_lane.txt
+	python3 scripts/vt_mix.py $(VT_MIX_FINAL_subiaco_rp) --level subiaco_rp --lef $(VT_MIX_LEFS) --check doc/vt_mix_subiaco_rp.txt
+
+vt-mix-report-bad: $(PLATFORM_DIR)/config.mk
+	mkdir -p build/vt_mix_bad
+	sed -e 's/^\(hold buffers *\)\([0-9]*\)/\1\21/' doc/vt_mix_rp_lane.txt > build/vt_mix_bad/vt_mix_rp_lane.txt
+	! cmp -s doc/vt_mix_rp_lane.txt build/vt_mix_bad/vt_mix_rp_lane.txt
+	@if python3 scripts/vt_mix.py $(VT_MIX_FINAL_rp_lane) --level rp_lane --lef $(VT_MIX_LEFS) \
+		--check build/vt_mix_bad/vt_mix_rp_lane.txt > build/vt_mix_bad/last.log 2>&1; then \
+		cat build/vt_mix_bad/last.log; echo "vt-mix-report-bad: a changed report passed" >&2; exit 1; \
+	elif grep -q 'FAIL .* differs from' build/vt_mix_bad/last.log; then \
+		cat build/vt_mix_bad/last.log; echo "vt-mix-report-bad: the check failed on the changed report, as it must"; \
+	else cat build/vt_mix_bad/last.log; echo "vt-mix-report-bad: the check failed for another reason" >&2; exit 1; fi
