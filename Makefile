@@ -4,7 +4,7 @@
 # make signoff   every level from a clean checkout to GDS, the whole sign-off runs and own scripts
 # make place     synthesis and placement of the lane, then of the top
 # make final     both levels routed, with DEF, GDS and netlist under build/LEVEL/layout
-# make handoff   the lane's views for the top, then the top's final layout
+# make handoff   views, netlists, GDS, constraints, pin tables and Vt mix of both levels
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := test
@@ -21,6 +21,7 @@ include tools/layout.mk
 include tools/reset_check.mk
 include tools/scan_shift.mk
 include scripts/flat_timing.mk
+include tools/handoff.mk scripts/handoff.mk
 
 .PHONY: test ci model-test cases-check bench early signoff-layout flat-timing-ci checks equiv-last \
 	vt-mix-final handoff signoff signoff-scripts measures
@@ -156,5 +157,5 @@ signoff-scripts: reset-check reset-check-bad scan-shift scan-shift-bad check-lay
 	$(MAKE) --no-print-directory flat-timing-bad
 	$(MAKE) --no-print-directory vt-mix-final
 
-# Hand-off: the lane's views, and both levels' final layouts
-handoff: views-rp_lane final-subiaco_rp
+# Hand-off under build/handoff, with its manifest, and the test of its constraints
+handoff: views-rp_lane final-subiaco_rp handoff-package handoff-sdc-check
