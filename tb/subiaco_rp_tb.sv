@@ -663,6 +663,8 @@ module subiaco_rp_tb;
   longint timer_gap;
   bit steady_markers;
   longint rebalance_cycles_max;
+  longint rebalance_cycles_offset;
+  bit split_by_edge;
 
   initial begin
     epochs_seen = 0;
@@ -671,6 +673,8 @@ module subiaco_rp_tb;
     timer_gap = 0;
     steady_markers = 0;
     rebalance_cycles_max = 0;
+    rebalance_cycles_offset = 0;
+    split_by_edge = 0;
   end
 
   task automatic sync_markers();
@@ -716,14 +720,14 @@ module subiaco_rp_tb;
       read_reg(REG_REBAL_CYCLES, rebal);
       index = int'(swap_count) - 1 - ref_model.epochs;
       if (int'(swap_count) == swaps_seen + 1 && index >= 0 && index < ref_model.epoch_queue.size()) begin
-        ref_model.epoch_queue[index].total = longint'({high[11:0], low});
-        ref_model.epoch_queue[index].rebalance = longint'(rebal);
+        ref_model.epoch_queue[index].total = split_by_edge ? -1 : longint'({high[11:0], low});
+        ref_model.epoch_queue[index].rebalance = longint'(rebal) - rebalance_cycles_offset;
       end else begin
         $display("NOTE %s: swap count went from %0d to %0d between reads", test_name, swaps_seen, swap_count);
       end
       if (high[31:12] !== '0) fail($sformatf("LAST_TOTAL_HI %h has bits above 43", high));
-      if (longint'(rebal) > rebalance_cycles_max) rebalance_cycles_max = longint'(rebal);
-      if (longint'(rebal) > REBAL_CYCLES_MAX) fail($sformatf("REBAL_CYCLES %0d above %0d", rebal, REBAL_CYCLES_MAX));
+      if (longint'(rebal) - rebalance_cycles_offset > rebalance_cycles_max) rebalance_cycles_max = longint'(rebal) - rebalance_cycles_offset;
+      if (longint'(rebal) - rebalance_cycles_offset > REBAL_CYCLES_MAX) fail($sformatf("REBAL_CYCLES %0d above %0d", rebal, REBAL_CYCLES_MAX));
       swaps_seen = int'(swap_count);
     end
     last_sync_cycle = started;
@@ -1224,6 +1228,8 @@ module subiaco_rp_tb;
 
   `include "tb/subiaco_rp_tb_tests.svh"
   `include "tb/subiaco_rp_tb_cover.svh"
+  `include "tb/subiaco_rp_tb_axi.svh"
+  `include "tb/subiaco_rp_tb_preload.svh"
 
   // Helper processes
   initial forever begin
@@ -1413,6 +1419,8 @@ module subiaco_rp_tb;
       "mixed": test_mixed();
       "deferred_timer": test_deferred_timer();
       "empty_epoch": test_empty_epoch();
+      // Only under the RTL preload top, never in the sign-off list
+      "saturation": test_saturation();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_clk(10);

@@ -196,6 +196,7 @@
     write_ctrl(0, 3);
     probe_map();
     checkpoint("index 511");
+    paused_tuples();
     expect_reg(REG_SPLIT_REFUSED, 32'(split_refused), "SPLIT_REFUSED");
 
     splitter_boundaries();
@@ -969,6 +970,8 @@
     if (request_resp !== RESP_OKAY || request_rdata !== 32'h4) fail($sformatf("CTRL in the first cycle after axi_rst_n: %b %h", request_resp, request_rdata));
     write_reg(REG_CTRL, 32'h0);
 
+    axi_meeting_points();
+
     // Statistics latch reads 0 after reset, then the upper bits of its own LO
     expect_reg(REG_STAT_LAST + 12'h4, 32'h0, "STAT_LAST_HI latch");
     for (int j = 0; j < N; j++) begin
@@ -1071,32 +1074,93 @@
     end
   endtask
 
-  // One tuple of leaf 16n + 7 for every n on every lane, alone in an epoch. The cut then ends a
-  // partition after each of these leaves, so leaf i goes to partition (i + 8) / 16, at most 31, and
-  // the two halves of level-5 nodes 0 to 30 go to different partitions.
-  task automatic install_level5_map();
+  // One tuple of each of 32 marker leaves on every lane, alone in an epoch. The cut then ends a
+  // partition after each marker, so leaf i goes to the number of markers below i, at most 31.
+  task automatic install_marker_map(string tag, int markers [32]);
     int base;
     wait_empty();
     epoch_command();
     wait_swaps(swaps_seen + 1);
     for (int j = 0; j < N; j++) begin
-      for (int n = 0; n < 32; n++) key_queue[j].push_back(key_for_leaf(16 * n + 7));
+      for (int k = 0; k < 32; k++) key_queue[j].push_back(key_for_leaf(markers[k]));
     end
     start_traffic(100);
     run_until_sent();
     wait_empty();
     epoch_command();
     wait_swaps(swaps_seen + 1);
-    checkpoint("level-5 map");
-    check_last_total("level-5 map");
+    checkpoint(tag);
+    check_last_total(tag);
     for (int i = 0; i < LEAVES; i++) begin
-      base = (i + 8) / 16;
+      base = 0;
+      for (int k = 0; k < 32; k++) if (markers[k] < i) base++;
       if (base > 31) base = 31;
       if (ref_model.tables[ref_model.table_sel][i] !== pack_entry(base, 1)) begin
-        fail($sformatf("level-5 map entry %0d: base %0d span %0d", i, ref_model.tables[ref_model.table_sel][i][4:0],
+        fail($sformatf("%s entry %0d: base %0d span %0d", tag, i, ref_model.tables[ref_model.table_sel][i][4:0],
                        int'(ref_model.tables[ref_model.table_sel][i][9:5]) + 1));
         break;
       end
+    end
+  endtask
+
+  // Markers at 16n + 7, so that leaf i goes to partition (i + 8) / 16 and the two halves of level-5
+  // nodes 0 to 30 go to different partitions
+  task automatic install_level5_map();
+    int markers [32];
+    for (int n = 0; n < 32; n++) markers[n] = 16 * n + 7;
+    install_marker_map("level-5 map", markers);
+  endtask
+
+  // Leaf i and the leaf below it part at the node of level 8 - (trailing zeros of i). We put 31
+  // partition boundaries on nodes of one SRAM level, spread over its words, with a marker on the leaf
+  // below each.
+  function automatic int boundary_leaf(int level, int k);
+    case (level)
+      6: return 16 * k + 8 * (k % 2) + 4;
+      7: return 16 * k + 4 * (k % 4) + 2;
+      default: return 16 * k + 2 * (k % 8) + 1;
+    endcase
+  endfunction
+
+  // Keys at and around the splitter between leaf i - 1 and leaf i, for every boundary of the map, on
+  // every lane
+  task automatic boundary_keys_at_leaves(string tag, int level);
+    int leaf;
+    int depth;
+    int h;
+    logic [63:0] splitter;
+    logic [63:0] value;
+    for (int k = 0; k < 31; k++) begin
+      leaf = boundary_leaf(level, k);
+      depth = 0;
+      while (((leaf >> depth) & 1) == 0) depth++;
+      h = heap_index(8 - depth, leaf >> (depth + 1));
+      splitter = ref_model.splitters[h];
+      if (ref_model.leaf_of(denormalize(splitter, ref_model.key_type)) != leaf ||
+          ref_model.leaf_of(denormalize(splitter - 1, ref_model.key_type)) != leaf - 1) begin
+        fail($sformatf("%s: splitter %0d does not part leaves %0d and %0d", tag, h, leaf - 1, leaf));
+      end
+      if (ref_model.tables[ref_model.table_sel][leaf][4:0] == ref_model.tables[ref_model.table_sel][leaf - 1][4:0]) begin
+        fail($sformatf("%s: leaves %0d and %0d share a partition", tag, leaf - 1, leaf));
+      end
+      for (int v = 0; v < BOUNDARY_KEYS; v++) begin
+        value = boundary_value(splitter, v);
+        for (int j = 0; j < N; j++) key_queue[j].push_back(denormalize(value, ref_model.key_type));
+      end
+    end
+    start_traffic(100);
+    run_until_sent();
+    checkpoint(tag);
+  endtask
+
+  // Levels 6 to 8 in turn, each under a map with 31 of its splitters on partition boundaries
+  task automatic sram_level_boundaries(string name);
+    int markers [32];
+    for (int level = 6; level <= 8; level++) begin
+      for (int k = 0; k < 31; k++) markers[k] = boundary_leaf(level, k) - 1;
+      markers[31] = LEAVES - 1;
+      install_marker_map($sformatf("level-%0d map", level), markers);
+      boundary_keys_at_leaves($sformatf("%s, level %0d", name, level), level);
     end
   endtask
 
@@ -1104,7 +1168,8 @@
   // show in the partition under the uniform map and level 5 under the level-5 map. The trees are
   // the programmed one, the uniform one after a reset, and levels 0 to 5 of the complement tree over
   // uniform levels 6 to 8, which is still a search tree. Between them every splitter bit below
-  // bit 55 takes both values.
+  // bit 55 takes both values. Under the first two trees, 31 splitters of each of levels 6 to 8
+  // follow, each level under a map of its own.
   task automatic splitter_boundaries();
     logic [63:0] complement [$];
     string name;
@@ -1127,6 +1192,7 @@
       boundary_keys({name, ", levels 0 to 4"}, 0, 4, 1);
       install_level5_map();
       boundary_keys({name, ", level 5"}, 5, 5, 0);
+      if (tree != 2) sram_level_boundaries(name);
     end
   endtask
 
