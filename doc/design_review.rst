@@ -98,7 +98,8 @@ where that run has not been made yet.
      - minor
      - A splitter write needs the register file's own pause bit and the pause round trip since the
        last ``CTRL`` write.
-     - bench run ``keys``
+     - bench run ``keys`` (pause round trip, and splitter writes while a lone tuple crosses each
+       lane at a pause)
    * - DR-12
      - A lane held during a one-cycle marker pulse missed the marker.
      - minor
@@ -114,9 +115,11 @@ where that run has not been made yet.
        straddle a carry.
      - minor
      - Counts saturate. Reading the lower word latches the upper one.
-     - bench run ``markers`` (reads under traffic, one latch per register pair); saturation only
-       in the model's unit tests, since no bench reaches 2^48 tuples and no property check exists
-       yet (open)
+     - bench run ``markers`` (reads under traffic, one latch per register pair), and the RTL-only
+       saturation run at commit f0f2089, which preloads counts next to the carry into bit 32 and
+       next to 2^48 - 1, drives them across both with tuples, reads the carry under traffic and
+       reads another counter between each LO and HI (Subiaco-RP verification, Counts at their
+       limits). That run is outside the sign-off list, and no make target runs it yet.
    * - DR-15
      - One 16-bit entry per write strobe made pass 2 at least 512 cycles of writes.
      - minor

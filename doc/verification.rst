@@ -5,8 +5,12 @@ Subiaco-RP verification
 The top-level testbench (``tb/``) drives all eight lanes and the AXI4-Lite port of ``subiaco_rp``
 and checks every output tuple, register read and figure against its own SystemVerilog reference
 of the specification and against the vectors that the Python reference model (``model/``) writes
-into ``tests/cases``. It runs in Verilator through the sign-off command, twelve runs in about
-17 s of simulation, and the lane is tested where it stands in the top.
+into ``tests/cases``. It runs in Verilator through the sign-off command, twelve runs of about
+210,000 ``clk`` cycles together, and the lane is tested where it stands in the top. The sign-off
+command measured 14.9 s of simulation for them at the top and 15.0 s at the lane in the runs of the
+table below, against the 40 s that the design descriptions allow. The figure varies with the
+machine's load. The runs of commit b0286dc, with 9% fewer cycles, measured 21.8 s, which scales to
+about 24 s now.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -19,8 +23,11 @@ into ``tests/cases``. It runs in Verilator through the sign-off command, twelve 
        swap during traffic; prints the throughput and latency figures
    * - ``keys``
      - the four key types from the model's vectors, 511 programmed splitters, refused splitter
-       writes and the pause round trip; every splitter value and its neighbours in each byte under
-       the programmed, the uniform and a complement tree, with a built map that splits level 5
+       writes and the pause round trip; splitter writes while a lone tuple crosses each lane at a
+       pause; every splitter value and its neighbours in each byte under the programmed, the
+       uniform and a complement tree, with a built map that splits level 5, and under the first two
+       trees a built map for each of levels 6, 7 and 8 that puts 31 of its splitters on partition
+       boundaries
    * - ``stalls``
      - ``tout_ready`` held low for 1 to 40 cycles at every pipeline phase, distinct neighbouring keys
    * - ``counters``
@@ -43,7 +50,10 @@ into ``tests/cases``. It runs in Verilator through the sign-off command, twelve 
    * - ``reset_transfer``
      - resets at 14 offsets of an AXI-to-core write
    * - ``axi``
-     - AXI4-Lite protocol and error responses, from an ``axi_rst_n`` of minimum length at power-up
+     - AXI4-Lite protocol and error responses, from an ``axi_rst_n`` of minimum length at power-up;
+       driven at the pins, a second write while ``bvalid`` waits with ``bready`` low, a write and a
+       read on one register from one edge apart to the same edge, and 16 writes and 16 reads back
+       to back at full rate
    * - ``mixed``
      - a random mix of the above
 
@@ -52,43 +62,190 @@ both levels known after reset from an unknown start, and the model has its own u
 shift check (``make scan-shift``) shifts a pattern through every chain of each level's final
 netlist, 8 in the lane and 72 at the top with the lane netlists in place.
 
-Coverage and mutants, as the sign-off command measures them on the twelve runs:
+Meeting points at the AXI4-Lite port
+====================================
 
-.. list-table::
+The ``axi`` run drives the pins itself for the AXI4-Lite cases of the meeting-point table in the
+Subiaco-RP interface (Where requests meet), with its register master idle. It records the edge of every handshake and every rising ``bvalid`` and
+``rvalid``, and checks each read against the rule of the interface: a write takes effect at the edge
+at which its ``bvalid`` rises, and a read returns the value at the edge at which its ``rvalid``
+rises, before a write of that same edge. It also checks that the slave holds at most one write
+address, one write data and one read address, that ``bvalid`` and ``rvalid`` stay high with their
+response until taken, and the response of every write. With ``bready`` low for 40 ``axi_clk``
+cycles the slave took a second AW and W, gave its response only after the first had been taken,
+and answered two reads meanwhile. Over all the cases nine reads had their ``rvalid`` at the
+``bvalid`` edge of a write to their register and returned the old value. At full rate 16 writes and
+16 reads took 33 ``axi_clk`` cycles. The interface gives no rate, so that figure is printed and not
+judged.
+
+Splitter writes around a pause
+==============================
+
+A ``SPLIT_DATA_HI`` write is allowed only while every lane is paused and empty. In the ``keys`` run a
+``CTRL`` write sets pause with twelve ``SPLIT_DATA_HI`` writes behind it at full rate, index 511,
+while one tuple enters a single lane at one of four offsets around the pause, in each lane in turn.
+The lanes' status reaches the register file on the return half of the pause round trip, so we
+take ``PAUSE_ROUND_TRIP`` as its largest lag. A write that takes effect while the tuple has been
+inside the lane for that long must get SLVERR, and a write after the tuple has left and the status
+has caught up must get OKAY. Two or three writes of every trial in which the tuple went through
+fell in the first window, and a tuple that arrived after the pause waited in the top while the
+writes were accepted.
+
+Counts at their limits
+======================
+
+Leaf counters saturate at 2^32 - 1 and statistics counts at 2^48 - 1, and even the carry of a
+statistics count into bit 32 takes about 537 million cycles of full traffic. No run through the
+ports reaches them. The sign-off command runs the same plusargs and defines on the RTL and on both
+netlists, and its design check fails a bench that reaches inside the design, so no run of the
+sign-off list can preload these counts. They are checked instead in a run of their own on the RTL.
+The top ``subiaco_rp_preload_tb`` (file list ``tb/preload.f``) instantiates the testbench and
+serves its preload requests by writing the lanes' counter SRAM words, the statistics registers and
+the rebalancer's cycle count in the RTL. With ``+test=saturation`` the testbench preloads its own
+reference in step and checks everything at the ports. Under the plain testbench the run fails at
+once and says that it needs the preload top.
+
+.. list-table:: The saturation run
    :header-rows: 1
+   :widths: 34 22 44
+
+   * - Preload
+     - Traffic
+     - Checked at the ports
+   * - all 64 statistics counts with upper bits of their own, and counts at 2^32 - 3, 2^32 - 129,
+       2^48 - 3, 2^48 - 1, 2^48 - 254, 2^40 - 2 and 2^47 - 2
+     - 40 tuples per lane to those partitions
+     - every ``STAT_CUR`` and ``STAT_LAST``, the limit held at 2^48 - 1, and each LO and HI pair
+       read around a read of another counter, before and after the traffic and after the marker
+   * - ``STAT_CUR[9]`` at 2^32 - 512
+     - 960 tuples while LO and HI are read 24 times
+     - every pair one sample that never falls, 6 reads below 2^32 and 18 above
+   * - leaf counters 100 to 102 in every lane and 400 to 402 in some lanes, all but one at or
+       near 2^32 - 1
+     - periods 1 to 4, so that every forward path meets the limit
+     - ``LAST_TOTAL`` (T = 0x1E7FFFFF9C, merged counts of 35 bits), the map of every leaf in every
+       lane, and a T of 4,096 in the next epoch after pass 2 cleared the words
+   * - the rebalancer's cycle count raised by 0xFF00 during the passes
+     - none
+     - ``REBAL_CYCLES`` equal to 572 + 0xFF00, across bit 16
+
+The run passes at commit f0f2089 in Verilator and in the four-state simulator, in 18,393 cycles. It
+failed, as it must, on four changed copies of the RTL: statistics without the saturation, leaf
+counters without the saturation, the latch of ``STAT_LAST_HI[4]`` open in every cycle, and the
+cycle count without its carry into bit 16. No make target or CI step runs it yet, so it was run by
+hand, and the sign-off coverage and mutant figures below do not count it.
+
+Coverage and mutants
+====================
+
+.. list-table:: Coverage and mutants of the twelve runs, as the sign-off command measures them
+   :header-rows: 1
+   :widths: 14 14 14 16 16 26
 
    * - Level
      - Lines
      - Branches
      - Mutants caught (bar 26 of 30)
+     - Control mutants caught (bar 14 of 20)
+     - Run, commit
    * - ``subiaco_rp``
-     - 99.5%
-     - 99.1%
+     - 99.5% (866 of 870)
+     - 99.1% (326 of 329)
      - 28 of 30
+     - 19 of 20
+     - ``build/signoff/subiaco_rp.bench``, f0f2089
    * - ``rp_lane``
-     - 100%
-     - 98.7%
+     - 100% (223 of 223)
+     - 98.7% (75 of 76)
      - 29 of 30
+     - 19 of 20, one more proved equivalent
+     - ``build/signoff/rp_lane.bench``, f0f2089
 
-The lines and branches left are the saturation of a leaf counter and of a statistics count, and the
-16-bit bound on the rebalancer's cycle count, which its fixed 572-cycle passes never reach. Three
-mutants survive. One changes the reset value of a spray offset that the first tuple after every
-table-select change clears. One makes each splitter write pulse twice, two cycles apart, with the
-same data. One lets a stale table tag read as busy for two cycles after a swap, which can only delay
-a rebalance by one cycle when no lane has traffic. None of them changes a port's specified
-behaviour, so no test can catch them.
+Both runs are ``signoff run --only lock,design,bench,coverage,mutants`` with that ``--out``. Against
+the same runs at b0286dc the lane's control mutants went from 18 to 19 of 20, because the ``keys``
+run now catches mutant 109. The lines and branches left are the saturation of a leaf counter
+(``rp_counters``) and of a statistics count (``rp_stats``) and the carry into bit 16 of the
+rebalancer's cycle count, which its 572-cycle passes never reach. The saturation run reaches all
+three on the RTL.
+
+Five mutants survive. We found no port behaviour that can show them, for the reasons below.
+
+.. list-table:: Surviving mutants
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Level, number
+     - Change
+     - Why no port shows it
+   * - ``rp_lane`` 5
+     - the normalizer stage counts as busy for table select 1 without a valid tuple
+     - The stage's tag follows the current select in every cycle that the lane advances, so it is
+       stale for two cycles after a swap. A held lane keeps its tag, but it also holds at least
+       two tuples at its output whose counter writes wait, and the next epoch marker closes their
+       epoch, so the rebalancer waits for that lane anyway. The change can therefore only delay the swap of a rebalance whose marker follows
+       a swap within two cycles while no lane holds a tuple of the closed epoch, by at most two
+       cycles. The specification fixes the swap edge only under steady traffic.
+   * - ``rp_lane`` 106
+     - the cycle-1 valid bit of the lane input loses its reset
+     - Its input is the OR of the input and skid valid bits, which reset synchronously, and its
+       clock gate is open during reset, so it is 0 from the second reset edge. The lane reset
+       lasts at least 16 cycles, and the next stage resets its own valid bit, so nothing leaves
+       the stage meanwhile.
+   * - ``subiaco_rp`` 3
+     - bit 0 of the reset value of lane 3's spray registers inverted
+     - After reset both tables hold the uniform map, whose spans are all 1, so the spray registers
+       are unused until a swap brings a heavy leaf. The first tuple after every swap carries the
+       clear bit, which sets them before use.
+   * - ``subiaco_rp`` 26
+     - the hold path of the splitter-write toggle stuck at 1
+     - Every accepted splitter write reaches the lanes twice, two ``clk`` cycles apart, with the
+       same index and data, and one extra pulse follows each reset while the lanes initialize and
+       ignore it. Writing a splitter again with its own value changes nothing, and no register
+       write can take effect between the two pulses. A copy of the RTL with this change passes the
+       ``keys``, ``axi``, ``resets`` and ``reset_transfer`` runs.
+   * - ``subiaco_rp`` 93
+     - the latch of ``STAT_LAST_HI[4]`` opens in every cycle
+     - HI then returns bits 47:32 of the word read before it instead of those latched by its own LO
+       read. Every count that a run of the sign-off list can reach is below 2^32, so those bits
+       are 0 everywhere. The saturation run gives every count upper bits of its own and fails on
+       this change.
+
+New checks seen to fail
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 50 22
+
+   * - Check
+     - Changed copy of the RTL
+     - Result
+   * - ``axi``, meeting points
+     - a write goes ahead while ``bvalid`` waits
+     - fails, two write addresses held
+   * - ``axi``, meeting points
+     - a read of ``SPLIT_DATA_LO`` at a write's edge returns the new value
+     - fails in three same-edge cases and at full rate
+   * - ``keys``, pause with a lone tuple
+     - the lane's empty flag without its front stages (mutant 109)
+     - fails, OKAY with a tuple inside
+   * - ``keys``, levels 6 to 8
+     - level 6 compares key bits 63:8 alone
+     - fails; the bench of b0286dc passed it
+   * - saturation run
+     - the four changes above
+     - fails on each
 
 Known gaps
 ==========
 
-- The carry from bit 31 to bit 32 of a statistics counter, its saturation at 2^48 - 1, and the
-  saturation of a 32-bit leaf counter need more tuples than a bench can send. Only the model's unit
-  tests cover saturation, and no property check has been written yet.
-- Only one AXI4-Lite transaction is outstanding at a time. A second write while ``bvalid`` waits,
-  and a read and a write meeting on one register, are not tested.
+- The saturation run is outside the sign-off list, on the RTL alone, and no make target or CI step
+  runs it yet. Its preloads stand in for counts that no port can reach in a run.
+- Of the 448 splitters of levels 6 to 8, 93 are seen in the partition under each of two trees,
+  31 on each level. Showing every one would take about twelve more maps per tree, of two
+  rebalances each.
 - Epoch markers under backpressure are located exactly only in the ``markers`` run, where each lane
   sends to partitions of its own.
-- Splitter boundaries at levels 6 to 8 are not seen in the partition, which would take a built map
-  for each of those levels and two to eight more rebalances.
+- The AXI4-Lite rate at full traffic is measured but has no stated figure to meet.
 - The scan shift check is a zero-delay simulation, so it shows connectivity, enables and clocks but
   not shift timing, which static timing covers in the ``shift`` mode.
