@@ -21,6 +21,7 @@ include tools/layout.mk
 include tools/reset_check.mk
 include tools/scan_shift.mk
 include scripts/flat_timing.mk
+include tools/saturation.mk
 include tools/handoff.mk scripts/handoff.mk
 
 .PHONY: test ci model-test cases-check bench early signoff-layout flat-timing-ci checks equiv-last \
@@ -90,8 +91,8 @@ flat-timing-ci: signoff-slack-rp_lane signoff-slack-subiaco_rp
 # Own checks of netlists and layouts
 LANE_FINAL = build/rp_lane/layout/final.def
 TOP_FINAL = build/subiaco_rp/layout/final.def
-checks: check-slvt-bad reset-check reset-check-bad scan-shift scan-shift-bad check-layout check-route \
-	check-layout-bad check-bumps $(LANE_FINAL) $(TOP_FINAL)
+checks: check-slvt-bad reset-check reset-check-bad saturation-check saturation-check-bad scan-shift scan-shift-bad \
+	check-layout check-route check-layout-bad check-bumps $(LANE_FINAL) $(TOP_FINAL)
 	$(MAKE) check-slvt FILES="$(foreach level,$(LEVELS),build/$(level)/synth/synth.v build/$(level)/placed.v \
 		build/$(level)/placed.def build/$(level)/layout/final.v build/$(level)/layout/final.def)"
 
@@ -148,8 +149,8 @@ signoff:
 		test "$$(tail -1 build/signoff/$(level).log)" = "SIGNOFF PASS" &&) true
 	$(MAKE) --no-print-directory signoff-scripts
 
-signoff-scripts: reset-check reset-check-bad scan-shift scan-shift-bad check-layout check-route \
-	check-layout-bad check-bumps check-slvt-bad measures
+signoff-scripts: reset-check reset-check-bad saturation-check saturation-check-bad scan-shift scan-shift-bad \
+	check-layout check-route check-layout-bad check-bumps check-slvt-bad measures
 	$(MAKE) check-slvt FILES="$(foreach level,$(LEVELS),build/$(level)/synth/synth.v build/$(level)/placed.v \
 		build/$(level)/placed.def build/$(level)/layout/final.v build/$(level)/layout/final.def)"
 	$(MAKE) --no-print-directory flat-timing
