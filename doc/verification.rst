@@ -132,8 +132,10 @@ once and says that it needs the preload top.
 The run passes at commit f0f2089 in Verilator and in the four-state simulator, in 18,393 cycles. It
 failed, as it must, on four changed copies of the RTL: statistics without the saturation, leaf
 counters without the saturation, the latch of ``STAT_LAST_HI[4]`` open in every cycle, and the
-cycle count without its carry into bit 16. No make target or CI step runs it yet, so it was run by
-hand, and the sign-off coverage and mutant figures below do not count it.
+cycle count without its carry into bit 16. ``make saturation-check`` runs it in CI and in
+``make signoff``, in the four-state simulator, and ``make saturation-check-bad`` runs it on a copy
+whose statistics wrap, where it must fail. The sign-off coverage and mutant figures below do not
+count it.
 
 Coverage and mutants
 ====================
@@ -239,8 +241,8 @@ New checks seen to fail
 Known gaps
 ==========
 
-- The saturation run is outside the sign-off list, on the RTL alone, and no make target or CI step
-  runs it yet. Its preloads stand in for counts that no port can reach in a run.
+- The saturation run is outside the sign-off list, on the RTL alone. Its preloads stand in for
+  counts that no port can reach in a run, so no netlist runs it.
 - Of the 448 splitters of levels 6 to 8, 93 are seen in the partition under each of two trees,
   31 on each level. Showing every one would take about twelve more maps per tree, of two
   rebalances each.
