@@ -63,5 +63,9 @@ export ECO_SKEW_PORTS = tin_*
 export ECO_SKEW_EARLY = 0
 export ECO_SKEW_BUFFER = BUFx12_ASAP7_75t_L
 
+# Setup aim of the routed repair (ps): sign-off extracts the wires again and read the tuple input
+# paths 6 ps below the flow at global route's extraction
+export ECO_SETUP_MARGIN = 5
+
 # Final stage: the merge finds no layout for the SRAM models inside the lanes
 export GDS_ALLOW_EMPTY = fake.*

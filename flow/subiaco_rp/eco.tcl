@@ -1,13 +1,9 @@
 # Timing repair on the routed database, with extracted parasitics at both corners
-# Global-route estimates of the top's clock nets spread the registers' latency by up to 160 ps,
-# against about 60 ps once routed, so the top repairs here rather than at global route.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_DIR)/clock_latency.tcl
 load_design 5_route.odb $::env(ECO_SDC)
-
 set_propagated_clock [all_clocks]
-set ::clock_tree_built 1
-source $::env(PROJECT_SDC)
 
 # Parasitics of the routed wires, one rule set for both corners
 set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
@@ -16,8 +12,22 @@ write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
+
+# Port budgets from the register nearest the mean arrival at the slow corner, as sign-off, which
+# loads one corner at a time, reads setup. With both corners loaded the SDC alone would take the
+# register nearest the mean at both, and the tuple inputs read up to 15 ps better than at sign-off.
+set ::port_reference {}
+foreach clock {clk axi_clk} {
+  dict set ::port_reference $clock [register_nearest_mean $clock slow]
+}
+utl::info FLW 964 "Port budgets from $::port_reference."
+set ::clock_tree_built 1
+source $::env(PROJECT_SDC)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# Repair aims a little above 0, since sign-off extracts the wires again
+set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
 
 # Cells and net pins before the repair
 set block [ord::get_db_block]
