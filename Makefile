@@ -2,6 +2,7 @@
 #
 # make test      what continuous integration runs, its steps side by side
 # make signoff   every level from a clean checkout to GDS, the whole sign-off runs and own scripts
+# make release   the release runs of sign-off on the same build
 # make place     synthesis and placement of the lane, then of the top
 # make final     both levels routed, with DEF, GDS and netlist under build/LEVEL/layout
 # make handoff   views, netlists, GDS, constraints, pin tables and Vt mix of both levels
@@ -25,7 +26,7 @@ include tools/saturation.mk
 include tools/handoff.mk scripts/handoff.mk
 
 .PHONY: test ci model-test cases-check bench early signoff-layout flat-timing-ci checks equiv-last \
-	vt-mix-final handoff signoff signoff-scripts measures
+	vt-mix-final handoff signoff release signoff-whole signoff-scripts measures
 
 # Continuous integration. Steps run side by side at pinned thread counts: the sign-off bench of
 # each level at SIGNOFF_CORES, the layout flow at LAYOUT_THREADS, later the layout subsets and
@@ -136,18 +137,28 @@ measures: build/rp_lane/floorplan.def $(LANE_FINAL) $(TOP_FINAL)
 			$(level)=build/$(level)/reports/route_$(corner).rpt)); } | tee build/signoff/measures.txt
 
 # Sign-off of one build: both levels to GDS, the top's repair stages and the lane's views
-# included, the whole sign-off run of the lane and then of the top with the release bars, and the
-# project's own scripts. Only a last line of SIGNOFF PASS passes a level. Outside CI.
-SIGNOFF_RUN_FLAGS ?= --release --record
+# included, the whole sign-off run of the lane and then of the top, and the project's own scripts.
+# The runs write their figures into runs/signoff.csv, which is then committed. Only a last line
+# of SIGNOFF PASS passes a level. Outside CI.
 SIGNOFF_WHOLE_CORES ?= 8
 signoff:
 	$(MAKE) --no-print-directory final views-rp_lane
+	$(MAKE) --no-print-directory signoff-whole SIGNOFF_RUN_FLAGS=--record
+	$(MAKE) --no-print-directory signoff-scripts
+
+# Release runs of the same build, once runs/signoff.csv holds its figures: nothing may be open
+release:
+	$(MAKE) --no-print-directory final views-rp_lane
+	$(MAKE) --no-print-directory signoff-whole SIGNOFF_SUFFIX=.release SIGNOFF_RUN_FLAGS=--release
+
+# Whole runs of both levels, the lane first; the record run writes into build/signoff/LEVEL
+SIGNOFF_SUFFIX ?=
+signoff-whole:
 	@mkdir -p build/signoff
 	set -o pipefail; $(foreach level,$(LEVELS),\
 		$(SIGNOFF) run signoff/$(level).toml -j $(SIGNOFF_WHOLE_CORES) $(SIGNOFF_RUN_FLAGS) \
-			--out build/signoff/$(level) 2>&1 | tee build/signoff/$(level).log && \
-		test "$$(tail -1 build/signoff/$(level).log)" = "SIGNOFF PASS" &&) true
-	$(MAKE) --no-print-directory signoff-scripts
+			--out build/signoff/$(level)$(SIGNOFF_SUFFIX) 2>&1 | tee build/signoff/$(level)$(SIGNOFF_SUFFIX).log && \
+		test "$$(tail -1 build/signoff/$(level)$(SIGNOFF_SUFFIX).log)" = "SIGNOFF PASS" &&) true
 
 signoff-scripts: reset-check reset-check-bad saturation-check saturation-check-bad scan-shift scan-shift-bad \
 	check-layout check-route check-layout-bad check-bumps check-slvt-bad measures
