@@ -158,7 +158,7 @@ signoff-whole:
 	set -o pipefail; $(foreach level,$(LEVELS),\
 		$(SIGNOFF) run signoff/$(level).toml -j $(SIGNOFF_WHOLE_CORES) $(SIGNOFF_RUN_FLAGS) \
 			--out build/signoff/$(level)$(SIGNOFF_SUFFIX) 2>&1 | tee build/signoff/$(level)$(SIGNOFF_SUFFIX).log && \
-		test "$$(tail -1 build/signoff/$(level)$(SIGNOFF_SUFFIX).log)" = "SIGNOFF PASS" &&) true
+		tail -1 build/signoff/$(level)$(SIGNOFF_SUFFIX).log | grep -q '^SIGNOFF PASS ' &&) true
 
 signoff-scripts: reset-check reset-check-bad saturation-check saturation-check-bad scan-shift scan-shift-bad \
 	check-layout check-route check-layout-bad check-bumps check-slvt-bad measures
