@@ -89,6 +89,10 @@ flat-timing-ci: signoff-slack-rp_lane signoff-slack-subiaco_rp
 	$(MAKE) --no-print-directory flat-timing-bad $(FLAT_CI_RUNS_FROM)
 	$(MAKE) --no-print-directory flat-timing-planted $(FLAT_CI_RUNS_FROM)
 
+# The layout flow's rules name its files by absolute path; these give the relative names used here
+build/%/layout/final.def: $(CURDIR)/build/%/layout/final.def ;
+build/%/placed.def: $(CURDIR)/build/%/placed.def ;
+
 # Own checks of netlists and layouts
 LANE_FINAL = build/rp_lane/layout/final.def
 TOP_FINAL = build/subiaco_rp/layout/final.def
@@ -124,7 +128,7 @@ vt-mix-final: $(LANE_FINAL) $(TOP_FINAL)
 
 # Measures that sign-off does not make: starting and placed utilization, channel widths, and the
 # skew and insertion delay of each level's clock tree
-measures: build/rp_lane/floorplan.def $(LANE_FINAL) $(TOP_FINAL)
+measures: build/rp_lane/placed.def $(LANE_FINAL) $(TOP_FINAL)
 	@mkdir -p build/signoff
 	set -o pipefail; { \
 		python3 scripts/check_utilization.py rp_lane floorplan build/rp_lane/floorplan.def && \
