@@ -77,7 +77,8 @@ where that run has not been made yet.
        A trial top goes through the drop check before the outline is frozen.
      - sign-off ir check at both levels, with the bumps as the top's sources: the lane passes at
        0.52% (runs 18 and 24); the top read 4.65% in run 19 with the lane's sign-off power of 90 mW,
-       and with its strengthened grid 1.88% on VDD and 1.72% on VSS (run 29)
+       and with its strengthened grid 1.88% on VDD and 1.72% on VSS (run 29); run 40 reads
+       0.49% (VDD) and 0.52% (VSS) in the lane and 1.80% (VDD, 12.6 mV) and 1.77% (VSS) at the top
    * - DR-9
      - One leaf with 90% of T = 32,000 at P = 1,600 gets span 30 at 960 tuples each, and
        partitions 1 and 30 carry about 1.55 shares (1,560 tuples).
@@ -119,7 +120,9 @@ where that run has not been made yet.
        saturation run at commit f0f2089, which preloads counts next to the carry into bit 32 and
        next to 2^48 - 1, drives them across both with tuples, reads the carry under traffic and
        reads another counter between each LO and HI (Subiaco-RP verification, Counts at their
-       limits). That run is outside the sign-off list, and no make target runs it yet.
+       limits). That run is outside the sign-off list; ``make saturation-check`` runs it in
+       continuous integration and in ``make signoff``, and ``make saturation-check-bad`` shows it
+       failing on a copy whose statistics wrap.
    * - DR-15
      - One 16-bit entry per write strobe made pass 2 at least 512 cycles of writes.
      - minor
@@ -136,10 +139,10 @@ where that run has not been made yet.
      - Only M2, M4 and M6 run horizontally, and about 1,050 wires cross the middle of the die.
      - minor
      - A 56 um south band with low cell density in its middle.
-     - top global and detailed route, runs 12 to 28: global route leaves 90 to 111 tracks over
-       capacity on about 100 of its gcell edges, at the lanes' north pins and none in the band, and
-       detailed routing ends with no violation; the keep-out check holds the band's middle below
-       20% cell density
+     - top global and detailed route: in runs 12 to 28 global route left 90 to 111 tracks over
+       capacity on about 100 gcell edges at the lanes' north pins and none in the band; in run 40
+       it leaves 2 tracks on 2 gcell edges in the north band, none in the band's middle. Detailed routing ends with no violation,
+       and the keep-out check holds the band's middle below 20% cell density
    * - DR-18
      - The latency margin depended on the top's skid entries.
      - minor

@@ -18,11 +18,28 @@ must lie on a 40 um grid over the whole block, with the VDD and VSS grids offset
 axes, and each bump must feed the M9 straps under a 16 um pad. These pads are the block's sources
 in its static drop check.
 
-The block draws about 256 to 288 mW in the lanes and a smaller part in the top (est.), which is
-2.4 to 2.7 W/mm2 over the lane row. Each bump then carries about 4.2 mW, 6 mA per VDD bump, and the
-block sits under about 105 bumps per rail (est.). The 3% static drop per rail is shared as 0.75%
-inside a lane and 2.25% from the bumps to the lane pins. At a 50 um pitch the top's part comes to
-about 2.0 to 2.5%, which leaves too little for the chip above it, so we need the 40 um grid. The
+.. list-table:: Power and drop, measured (run 40, commit 9c07c97)
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Item
+     - Figure
+   * - Power of one lane, TT, workload run activity, 2 mW per SRAM on top of its Liberty power
+     - 90.0 mW
+   * - Power of the block, lanes included
+     - 752.7 mW, about 1,075 mA per rail at 0.7 V
+   * - Bumps over the block
+     - 98 VDD and 98 VSS on the 40 um grids
+   * - Current per bump (block power over 98 bumps)
+     - about 11 mA
+   * - Static drop inside a lane (its own run, fed at its M6 pins)
+     - 0.49% on VDD, 0.52% on VSS (3.7 mV), against 0.75%
+   * - Static drop from the bumps to the lanes' pins
+     - 1.80% on VDD (12.6 mV), 1.77% on VSS (12.4 mV), against 2.25%
+
+The drop check adds the 2 mW per SRAM of the specification to each SRAM's own Liberty power, so
+each SRAM loads the grid with about 7 mW, and the figures above are conservative. The 3% static
+drop per rail is shared as 0.75% inside a lane and 2.25% from the bumps to the lane pins. The
 chip's own drop up to the bumps is outside these shares.
 
 Clocks
@@ -37,6 +54,35 @@ jitter, must stay within the uncertainty that the constraints hold back: 27 ps f
 for hold. The fabric's AXI4-Lite signals must be timed against ``axi_clk`` at the block boundary.
 
 In scan shift the tester pulses ``clk`` and ``axi_clk`` together at 200 MHz.
+
+The port budgets count from the clock arrival at the block's own port registers, so the chip's
+tree must be balanced to that arrival: it is the insertion delay that the block asks of the chip.
+Sign-off and flat timing both take, for each clock and corner, the top register whose arrival lies
+nearest the mean of the top's registers, lane registers left out.
+
+.. list-table:: Clock arrival at the port registers, from the clock port (run 40, commit 9c07c97)
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Clock
+     - SS (0.63 V, 100 C)
+     - TT
+     - FF
+   * - ``clk``
+     - 538.2 ps
+     - 414.9 ps
+     - 345.1 ps
+   * - ``axi_clk``
+     - 516.8 ps
+     - 376.3 ps
+     - 294.4 ps
+
+The figures are the arrivals at the reference registers in flat timing of the signed-off layout,
+the average of early and late, from the clock ports with ideal input edges (SS and FF in
+``make signoff``, TT in a run of the same script at TT). Inside the block the ``axi_clk``
+registers see their clock up to 51 ps before the ``clk`` registers at FF, which the block's own
+timing covers; at the ports the two clocks must still be in phase, as above.
+
 
 Resets
 ======
@@ -172,10 +218,14 @@ operation. There are 8N + 8 chains, 72 for eight lanes.
      - the flip-flops of lane j, 807 or 808 per chain
    * - ``scan_in[8N+6:8N]``, ``scan_out[8N+6:8N]``
      - 7
-     - the top's own ``clk`` flip-flops, about 1,880 per chain
+     - the top's own ``clk`` flip-flops, 1,884 or 1,885 per chain
    * - ``scan_in[8N+7]``, ``scan_out[8N+7]``
      - 1
-     - the top's ``axi_clk`` flip-flops, about 1,300
+     - the top's ``axi_clk`` flip-flops, 1,302
+
+With the longest chain at 1,885 flip-flops, a full load or unload takes 1,885 shift
+cycles, 9.4 us at 200 MHz. The lengths are those of the signed-off build (run 40 of the runs
+table), as the project's scan check and scan shift simulation read them.
 
 Chains are stitched by placement order and never cross a lane boundary. Every flip-flop of a chain
 is a scan flip-flop with an inverting output, so the data at ``scan_out`` is the data shifted in,
@@ -183,6 +233,30 @@ inverted once for every flip-flop on the chain. The chain lengths are those of t
 the commit given in the project's README, and the exact order is in the hand-off netlist. In
 functional mode the scan ports are not strobed, so they carry only a hold check there; shift mode
 times them at a quarter of the 5 ns period.
+
+Keep-outs and layers
+====================
+
+The block uses every metal from M1 to M9: signals on M2 to M7, the supply grid on M1, M2 and M5 to
+M9, with the bump pads' M9 straps over the whole block. No layer above the block is free for the
+chip's routing, and the chip must not place cells or route over it. The tuple pins fill the south
+edge at a pitch of about 0.27 um on M5 (the block's pin table), so the scan engine should
+abut that edge with its own pins in the same order, and no other wire should cross the south edge.
+The west edge carries the clocks, resets, scan and AXI4-Lite pins; the north and east edges have
+no pins.
+
+What is open
+============
+
+- Global routing of the block leaves 2 tracks of overflow on 2 gcell edges in the north band,
+  each one track over the adjusted capacity with free tracks left; detailed routing ends with no
+  violation, and sign-off's routing and deck checks pass.
+- The SRAMs are the kit's abstract models: they have LEF, Liberty (typical only, with a 10% derate
+  at the other corners) and a behavioural model, but no layout, so the GDS holds no SRAM content,
+  and their power is what Liberty gives plus 2 mW each.
+- Hold inside a lane is +4.5 ps at sign-off and +7.4 ps in flat timing with the block in place.
+- Five mutants survive the sign-off bench (Subiaco-RP verification, Surviving mutants).
+
 
 Hand-off views
 ==============

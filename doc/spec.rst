@@ -290,6 +290,22 @@ The top's ``clk`` tree enters at the west edge and feeds the top's own registers
 so that the registers on both sides of the lane boundary see the same arrival. The ``axi_clk``
 tree is balanced to the ``clk`` tree, because the paths between them are timed as same-edge paths.
 
+The port budgets are the scan engine's and count from the clock arrival at the top's own port
+registers, the arrival that chip integration balances its clock tree to. For each clock and
+corner the reference is the top register (lane registers and clock gates left out) whose arrival
+lies nearest the mean of the top's registers. Sign-off, the routed repair stage and flat timing
+all use that definition. The signed-off build gives these arrivals from the clock ports:
+
+.. table:: Clock arrival at the top's port registers (run 40, commit 9c07c97)
+
+   ===========  ==========  ==========  ==========
+   Clock        SS          TT          FF
+   ===========  ==========  ==========  ==========
+   ``clk``      538.2 ps    414.9 ps    345.1 ps
+   ``axi_clk``  516.8 ps    376.3 ps    294.4 ps
+   ===========  ==========  ==========  ==========
+
+
 Clock gating uses the kit's integrated clock gate (RVT or LVT) behind ``rp_icg``, with its test
 enable on ``scan_en``. The gated groups are the splitter flip-flops of each level, each pipeline
 stage group of a lane (enabled by the advance signal), the per-partition statistics and the
@@ -430,7 +446,12 @@ wide, and the 2:1 outline makes it 296 um high.
    =================  ===========  ==============================================================
 
 The top routes on M1 to M7. Power is on M8 and M9 straps over the whole die, joined to the lanes'
-M6 pins and to the top's own grid through M7. The control, scan, clock and AXI4-Lite pins are on the
+M6 pins and to the top's own grid through M7. The requirements put the top's power on M8 and M9,
+but the lanes' supply pins are on M6, and a via stack from M8 reaches M6 only through M7. M7
+therefore carries supply straps too: a VDD and a VSS strap of 0.64 um, 0.48 um apart, every
+5.4 um, which cross every lane and take each M8 strap down to the lane pins below. On the 64 nm M7
+track pitch the pair covers about 22 of the 84 tracks in each 5.4 um, about 26% of M7, and leaves
+the rest to signal routing (M7 carries about 3% of the top's global-route demand). The control, scan, clock and AXI4-Lite pins are on the
 west edge. The outline becomes final once the first synthesis gives the lane area.
 
 Outline as placed
@@ -498,7 +519,9 @@ Power and static drop
 The 3% static drop per rail is shared out between the levels, because their drops add. The lane is
 small and fed from its own M6 pins, so it takes 0.75%. The top carries the current from the bumps
 through M9, M8 and M7 to the lane pins and takes 2.25%. Both are checked at the typical corner with
-2 mW per SRAM macro. The bumps are the top's sign-off sources. At a 50 um pitch the top drop comes
+2 mW per SRAM macro. Sign-off's drop check adds these 2 mW to the power that each macro's Liberty
+view gives, so each SRAM loads the grid with about 7 mW in all. The drop was judged at that higher
+load, and the measured figures are therefore conservative. The bumps are the top's sign-off sources. At a 50 um pitch the top drop comes
 out at about 2.0 to 2.5%, which is why we ask for 40 um (Subiaco-RP integration notes, section 1). A
 trial top is run through the drop check before the outline is frozen.
 
@@ -507,17 +530,27 @@ Budgets and margins
 
 .. table:: Budgets
 
-   =============================  ====================  ====================  =============================
-   Budget                         Planned               Limit                 Margin
-   =============================  ====================  ====================  =============================
-   Latency, ``tin`` to ``tout``   20 cycles             22 cycles             2 cycles
-   Throughput                     8 tuples per cycle    8,000 per 1,000       none, every lane every cycle
-   Lane cells                     35,000 (est.)         70,000                2 x
-   Top cells                      45,000 (est.)         60,000                1.3 x
-   Epoch marker to swap, no       about 600 (est.)      1,024 cycles          about 400 cycles
+   =============================  ===================  =====================  ===================  ===========================
+   Budget                         Planned              Corrected plan         Limit                Margin (corrected plan)
+   =============================  ===================  =====================  ===================  ===========================
+   Latency, ``tin`` to ``tout``   20 cycles            20 cycles              22 cycles            2 cycles
+   Throughput                     8 tuples per cycle   8 tuples per cycle     8,000 per 1,000      none, every lane every
+                                                                                                   cycle
+   Lane cells, synthesized        35,000 (est.)        about 14,900           70,000               4.7 x
+   Lane cells, placed             not planned          about 20,900           none                 none
+   Top cells, synthesized         45,000 (est.)        about 46,700           60,000               1.3 x
+   Top cells, placed              not planned          about 68,900           none                 none
+   Whole design, placed           310,000 (est.)       about 236,000 and 88   none                 none
+                                                       SRAMs at 8 lanes
+   Epoch marker to swap, no       about 600 (est.)     about 600 (est.)       1,024 cycles         about 400 cycles
    lane held
-   Channels between lanes         8 um                  12 um                 4 um
-   =============================  ====================  ====================  =============================
+   Channels between lanes         8 um                 8.21 um                12 um                3.8 um
+   =============================  ===================  =====================  ===================  ===========================
+
+The corrected plan gives the sizes that synthesis and placement measured once the RTL was
+complete (lane run 24, top run 29 of the runs table), rounded. Cells exclude taps, fill, buffers
+and ties at synthesis. The whole design stays below the first estimate because each lane's logic
+is far smaller than estimated (section Sizing parameter). Nothing was added to reach the estimate.
 
 The latency is one top register, 18 lane cycles and one top register. The top's cell estimate comes
 from its units (pin registers and skids, statistics, repeaters, hold buffers) and lies above the

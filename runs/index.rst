@@ -429,6 +429,149 @@ overflow until a level is routed, and global routing's overflow after. Cells exc
      - 0
      - 10,336
      - 68,853
+   * - 30
+     - 58830f6 (trial)
+     - subiaco_rp
+     - global route; sparse band at the lanes' north edge only
+     - not recorded
+     - not recorded
+     - not recorded
+     - 115 tracks (global route)
+     - not recorded
+     - not recorded
+     - not recorded
+   * - 31
+     - 58830f6
+     - subiaco_rp
+     - global route; rows cleared around the lanes, sparse bands, lane halo 3.24 um
+     - not recorded
+     - not recorded
+     - not recorded
+     - 2 to 3 tracks; lane 0
+     - not recorded
+     - not recorded
+     - not recorded
+   * - 32
+     - 58830f6 (trials)
+     - subiaco_rp
+     - global route; lane halo 6.48 um, or placement density 0.40
+     - not recorded
+     - not recorded
+     - not recorded
+     - 12 and 16 tracks
+     - not recorded
+     - not recorded
+     - not recorded
+   * - 33
+     - 58830f6 (trials)
+     - subiaco_rp
+     - global route; lane density 0.58, lane halo 2.7 um, or lane M5 straps at 5.4 um
+     - not recorded
+     - not recorded
+     - not recorded
+     - 6, 3 and 2 tracks
+     - not recorded
+     - not recorded
+     - not recorded
+   * - 34
+     - 41d17bb
+     - rp_lane
+     - whole sign-off run; all passed but the record, then 2.6% off
+     - +58.1 (sign-off)
+     - 0
+     - +4.5 (sign-off)
+     - 0 (global route)
+     - 0
+     - 3,522
+     - not recorded
+   * - 35
+     - 41d17bb
+     - subiaco_rp
+     - sign-off without deck, LVS and constraint audits; setup failed on tuple inputs
+     - -6.3 (sign-off)
+     - not recorded
+     - passes
+     - 2 tracks (global route)
+     - 0
+     - not recorded
+     - not recorded
+   * - 36
+     - 915f111
+     - subiaco_rp
+     - routed repair on sign-off's reference register; sign-off slack and electrical
+     - +8.2; +1.8 (sign-off)
+     - 0
+     - +12.5; +12.0 (sign-off)
+     - 2 tracks (global route)
+     - 0
+     - 10,471
+     - 70,468
+   * - 37
+     - 915f111, trial
+     - subiaco_rp
+     - double spacing only on clock nets over 100 um; not kept
+     - +6.0
+     - 0
+     - +12.9 (FF)
+     - 2 tracks (global route)
+     - 0
+     - 10,480
+     - 70,170
+   * - 38
+     - 915f111, trial
+     - subiaco_rp
+     - M5 straps of the two rails 5.4 um apart; not kept
+     - +14.5
+     - 0
+     - +12.7 (FF)
+     - 3 tracks (global route)
+     - 0
+     - 10,592
+     - 72,757
+   * - 39
+     - 915f111, trial
+     - subiaco_rp
+     - the top cells' straps on M3; not kept
+     - +8.3
+     - 0
+     - +14.3 (FF)
+     - 3 tracks (global route)
+     - 0
+     - 10,769
+     - 73,139
+   * - 40
+     - 9c07c97, clean clone
+     - rp_lane
+     - make signoff: whole sign-off run, SIGNOFF PASS
+     - +58.1 (sign-off); +67.3 (flow)
+     - 0
+     - +4.5 (sign-off); +7.2 (FF, flow)
+     - 0 (global route)
+     - 0
+     - 3,522
+     - 19,861
+   * - 40
+     - 9c07c97, clean clone
+     - subiaco_rp
+     - make signoff: whole sign-off run, SIGNOFF PASS; own scripts and flat timing pass
+     - +1.8 (sign-off); +8.2 (flow)
+     - 0
+     - +12.0 (sign-off); +12.5 (FF, flow)
+     - 2 tracks (global route)
+     - 0
+     - 10,471
+     - 70,468
+   * - 41
+     - 801fd4c (run 40's build); hand-off at 718d2cc
+     - both
+     - make release: release runs, SIGNOFF PASS at both levels; make handoff
+     - as run 40
+     - 0
+     - as run 40
+     - as run 40
+     - 0
+     - as run 40
+     - as run 40
 
 Records: :doc:`01_first_synthesis`, :doc:`02_first_placement`, :doc:`03_placement_closure`,
-:doc:`04_first_mutants`, :doc:`05_first_route`, :doc:`06_first_full_pass`.
+:doc:`04_first_mutants`, :doc:`05_first_route`, :doc:`06_first_full_pass`, :doc:`07_closure`.
