@@ -92,6 +92,7 @@ flat-timing-ci: signoff-slack-rp_lane signoff-slack-subiaco_rp
 # The layout flow's rules name its files by absolute path; these give the relative names used here
 build/%/layout/final.def: $(CURDIR)/build/%/layout/final.def ;
 build/%/placed.def: $(CURDIR)/build/%/placed.def ;
+build/%/layout/final.v: build/%/layout/final.def ;
 
 # Own checks of netlists and layouts
 LANE_FINAL = build/rp_lane/layout/final.def
