@@ -183,3 +183,14 @@ same build: the release runs of both levels compare with that record and end in 
 718d2cc, which adds only the pin tables and Vt mix reports regenerated from this build, and the
 standalone constraints gave the project's port slacks to 0.0001 ps at SS and FF in both modes.
 The verdicts are in ``runs/excerpts``.
+
+Continuous integration
+----------------------
+
+``sh .ci/run`` on a clean clone of commit abc7540, with an empty build folder and an empty home,
+passed in 42.3 minutes, against 56 minutes for commit e64b5ba. The sign-off benches of both
+levels, the layout flow and the checks now run side by side. Flat timing was done about 15 minutes
+in. The longest step left is sign-off's constraint audit of the top's layout, about 20 minutes
+after the top is routed, so the 30 minutes that the requirements aim at are not reached. Two
+earlier tries on commits 718d2cc and e0897a4 stopped after 11 minutes, because the checks named
+the final DEF and netlist by paths that no rule made.
