@@ -26,11 +26,18 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/subiaco_rp/lanes.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/subiaco_rp/pdn.tcl
+# The M2 rails meet the M5 straps at every other rail (flow/subiaco_rp/pdn_stacks.tcl)
+export TOP_M5_STRAP_PITCH = 5.4
+export POST_PDN_TCL = $(FLOW_DIR)/subiaco_rp/pdn_stacks.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY = 0.50
+# Cells swell where routes would fill more than 90% of the tracks, the placer's own aim for a block
+# held to sign-off: at its default of 100%, placement ended with its worst gcells at 99.5% of the
+# aim, and global routing then left tracks over capacity after the tree and the repairs.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.9
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_LAST_PORT_CLOCK = axi_clk
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/subiaco_rp/after_global_place.tcl
@@ -63,9 +70,10 @@ export ECO_SKEW_PORTS = tin_*
 export ECO_SKEW_EARLY = 0
 export ECO_SKEW_BUFFER = BUFx12_ASAP7_75t_L
 
-# Setup aim of the routed repair (ps): sign-off extracts the wires again and read the tuple input
-# paths 6 ps below the flow at global route's extraction
-export ECO_SETUP_MARGIN = 5
+# Setup aim of the routed repair (ps): sign-off extracts the wires again and reads the tuple input
+# paths about 6 ps below the flow, and the second round's hold buffers took another 2 ps after the
+# aim was met, so an aim of 5 ps left -3.5 ps at sign-off
+export ECO_SETUP_MARGIN = 10
 
 # Final stage: the merge finds no layout for the SRAM models inside the lanes
 export GDS_ALLOW_EMPTY = fake.*
