@@ -169,3 +169,26 @@ $(eval $(call route_rules,subiaco_rp,$(TOP_NETLIST),$(TOP_SDC),$(LANE_VIEW_FILES
 .PHONY: route final
 route: route-rp_lane route-subiaco_rp
 final: final-rp_lane final-subiaco_rp
+
+# Overflow that each level's global route leaves (tools/route_overflow.tcl): the router may report
+# none for the routes it reads back, and the check fails on a route made with too little capacity.
+OVERFLOW_THREADS ?= 4
+route_overflow = OVERFLOW_ODB=$(call layout_results,$(1))/5_1_grt.odb $(2) $(LAYOUT_PNR) -threads $(OVERFLOW_THREADS) \
+	-exit $(LAYOUT_ROOT)/tools/route_overflow.tcl > $(3) 2>&1; \
+	grep -q '^OVERFLOW CHECK DONE' $(3) && ! grep -q 'GRT-1276\|GRT-9010' $(3)
+
+.PHONY: check-overflow check-overflow-bad
+check-overflow: check-overflow-rp_lane check-overflow-subiaco_rp
+
+check-overflow-%: $(LAYOUT_ROOT)/build/%/reports/grt_WC.rpt
+	@mkdir -p $(LAYOUT_ROOT)/build/$*/reports
+	@if $(call route_overflow,$*,,$(LAYOUT_ROOT)/build/$*/reports/route_overflow.log); then \
+		echo "$*: global route leaves no overflow"; \
+	else echo "$*: global route overflow or no verdict:"; \
+		grep 'GRT-1276\|GRT-9010\|rror' $(LAYOUT_ROOT)/build/$*/reports/route_overflow.log; exit 1; fi
+
+check-overflow-bad: $(LAYOUT_ROOT)/build/rp_lane/reports/grt_WC.rpt
+	@mkdir -p $(LAYOUT_ROOT)/build/overflow_bad
+	@if $(call route_overflow,rp_lane,OVERFLOW_ADJUSTMENT=0.8,$(LAYOUT_ROOT)/build/overflow_bad/route_overflow.log); then \
+		echo "overflow check passed a route with too little capacity"; exit 1; \
+	else echo "failed as it must: $$(grep -m1 'GRT-9010' $(LAYOUT_ROOT)/build/overflow_bad/route_overflow.log)"; fi
