@@ -36,7 +36,7 @@ test:
 	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target ci
 
 ci: bench-subiaco_rp bench-rp_lane final model-test cases-check signoff-layout flat-timing-ci early \
-	checks equiv-last vt-mix-final
+	checks equiv-last vt-mix-final check-overflow check-overflow-bad
 
 # Reference model and the vectors it writes
 model-test:
@@ -166,7 +166,7 @@ signoff-whole:
 		tail -1 build/signoff/$(level)$(SIGNOFF_SUFFIX).log | grep -q '^SIGNOFF PASS ' &&) true
 
 signoff-scripts: reset-check reset-check-bad saturation-check saturation-check-bad scan-shift scan-shift-bad \
-	check-layout check-route check-layout-bad check-bumps check-slvt-bad measures
+	check-layout check-route check-layout-bad check-overflow check-overflow-bad check-bumps check-slvt-bad measures
 	$(MAKE) check-slvt FILES="$(foreach level,$(LEVELS),build/$(level)/synth/synth.v build/$(level)/placed.v \
 		build/$(level)/placed.def build/$(level)/layout/final.v build/$(level)/layout/final.def)"
 	$(MAKE) --no-print-directory flat-timing
