@@ -572,6 +572,393 @@ overflow until a level is routed, and global routing's overflow after. Cells exc
      - 0
      - as run 40
      - as run 40
+   * - 42
+     - 35639d2, trial
+     - subiaco_rp
+     - global route: run 40's settings again, at four threads; not kept
+     - +0.8
+     - 0
+     - +10.1 (FF)
+     - 2 tracks (2 after the first route)
+     - not routed
+     - 10,195 (global route)
+     - 65,720 (global route)
+   * - 43
+     - 35639d2, trial
+     - subiaco_rp
+     - global route: 100 rounds of congestion removal in place of 30; not kept
+     - +0.8
+     - 0
+     - +10.1 (FF)
+     - 2 tracks (2 after the first route)
+     - not routed
+     - 10,195 (global route)
+     - 65,720 (global route)
+   * - 44
+     - 35639d2, trial
+     - subiaco_rp
+     - global route: placement aims routes at 90% of the tracks; not kept
+     - +11.4
+     - 0
+     - +10.2 (FF)
+     - 1 tracks (2 after the first route)
+     - not routed
+     - 9,877 (global route)
+     - 62,439 (global route)
+   * - 45
+     - 35639d2, trial
+     - subiaco_rp
+     - global route: placement aims routes at 85% of the tracks; not kept
+     - +5.6
+     - 0
+     - +8.3 (FF)
+     - 2 tracks (2 after the first route)
+     - not routed
+     - 10,029 (global route)
+     - 63,645 (global route)
+   * - 46
+     - 35639d2, trial
+     - subiaco_rp
+     - global route: M5 straps every 21.6 um; not kept
+     - +12.7
+     - 0
+     - +10.1 (FF)
+     - 12 tracks (15 after the first route)
+     - not routed
+     - 10,276 (global route)
+     - 65,067 (global route)
+   * - 47
+     - 35639d2, trial
+     - subiaco_rp
+     - global route: M5 straps every 21.6 um, placement at 90%; not kept
+     - +1.0
+     - 0
+     - +10.5 (FF)
+     - 1 tracks (0 after the first route)
+     - not routed
+     - 10,174 (global route)
+     - 65,256 (global route)
+   * - 48
+     - 35639d2, trial
+     - subiaco_rp
+     - global route: the other half of those M5 straps, placement at 90%; not kept
+     - +21.6
+     - 0
+     - +10.3 (FF)
+     - 3 tracks (3 after the first route)
+     - not routed
+     - 10,233 (global route)
+     - 64,792 (global route)
+   * - 49
+     - 35639d2, trial
+     - subiaco_rp
+     - global route: M5 straps every 43.2 um, placement at 90%; not kept
+     - +0.7
+     - 0
+     - +10.2 (FF)
+     - 2 tracks (1 after the first route)
+     - not routed
+     - 10,492 (global route)
+     - 67,005 (global route)
+   * - 50
+     - 35639d2, trial
+     - subiaco_rp
+     - global route: M4 to M7 capacity cut by 20% in place of 25%, placement at 90%; not kept
+     - +21.9
+     - 0
+     - +6.1 (FF)
+     - 2 tracks (14 after the first route)
+     - not routed
+     - 9,966 (global route)
+     - 62,717 (global route)
+   * - 51
+     - 35639d2, trial
+     - subiaco_rp
+     - global route: capacity cut by 40, 30, 20, 20, 15 and 15% on M2 to M7, at global route only; not kept
+     - +0.2
+     - 0
+     - +10.3 (FF)
+     - 6 tracks (5 after the first route)
+     - not routed
+     - 10,167 (global route)
+     - 65,369 (global route)
+   * - 52
+     - 35639d2, trial
+     - subiaco_rp
+     - global route: the same cuts, placement at 90%; not kept
+     - +3.3
+     - 0
+     - +10.1 (FF)
+     - 3 tracks (3 after the first route)
+     - not routed
+     - 9,837 (global route)
+     - 62,444 (global route)
+   * - 53
+     - 35639d2, trial
+     - subiaco_rp
+     - global route: every net routed again after the repairs, placement at 90%; not kept
+     - +9.5
+     - 0
+     - +9.3 (FF)
+     - 16 tracks (2 after the first route)
+     - not routed
+     - 9,877 (global route)
+     - 62,439 (global route)
+   * - 54
+     - 35639d2, trial
+     - subiaco_rp
+     - global route: every net routed again after the repairs, M5 straps every 21.6 um, placement at 90%; not kept
+     - -0.8
+     - -0.0008
+     - +10.5 (FF)
+     - 25 tracks (0 after the first route)
+     - not routed
+     - 10,174 (global route)
+     - 65,256 (global route)
+   * - 55
+     - 35639d2, trial
+     - subiaco_rp
+     - global route: nets through the edges over capacity routed again, up to five rounds; not kept
+     - +0.8
+     - 0
+     - +10.1 (FF)
+     - 2 tracks (2 after the first route)
+     - not routed
+     - 10,195 (global route)
+     - 65,720 (global route)
+   * - 56
+     - 35639d2, trial
+     - subiaco_rp
+     - global route: the same, placement at 90%; not kept
+     - +11.4
+     - 0
+     - +10.2 (FF)
+     - 1 tracks (2 after the first route)
+     - not routed
+     - 9,877 (global route)
+     - 62,439 (global route)
+   * - 57
+     - 35639d2, trial
+     - subiaco_rp
+     - global route: the same, M5 straps every 21.6 um, placement at 90%; not kept
+     - +1.0
+     - 0
+     - +10.5 (FF)
+     - 1 tracks (0 after the first route)
+     - not routed
+     - 10,174 (global route)
+     - 65,256 (global route)
+   * - 58
+     - 35639d2, trial
+     - subiaco_rp
+     - global route: via stacks to the M5 straps on every other rail; not kept
+     - -3.1
+     - -0.0072
+     - +10.5 (FF)
+     - 4 tracks (4 after the first route)
+     - not routed
+     - 10,287 (global route)
+     - 64,594 (global route)
+   * - 59
+     - 35639d2, trial
+     - subiaco_rp
+     - global route: stacks on every other rail, placement at 90%; routed in run 70
+     - -1.7
+     - -0.0021
+     - +10.2 (FF)
+     - 0 tracks (0 after the first route)
+     - not routed
+     - 10,083 (global route)
+     - 63,985 (global route)
+   * - 60
+     - 35639d2, trial
+     - subiaco_rp
+     - global route: stacks on every other rail, placement at 85%; not kept
+     - +11.9
+     - 0
+     - +7.4 (FF)
+     - 1 tracks (1 after the first route)
+     - not routed
+     - 9,855 (global route)
+     - 62,713 (global route)
+   * - 61
+     - 35639d2, trial
+     - subiaco_rp
+     - global route: stacks on every other rail, M6 straps every 21.6 um, placement at 90%; not kept
+     - +3.8
+     - 0
+     - +10.5 (FF)
+     - 1 tracks (1 after the first route)
+     - not routed
+     - 10,193 (global route)
+     - 65,768 (global route)
+   * - 62
+     - 35639d2, trial
+     - subiaco_rp
+     - global route: stacks on every other rail, the other half of those M6 straps, placement at 90%; not kept
+     - +22.5
+     - 0
+     - +10.2 (FF)
+     - 2 tracks (0 after the first route)
+     - not routed
+     - 10,211 (global route)
+     - 63,161 (global route)
+   * - 63
+     - 35639d2, trial
+     - subiaco_rp
+     - global route: stacks on every other rail, placement at 90%, sparse band 10.8 um tall; not kept
+     - +8.4
+     - 0
+     - +5.7 (FF)
+     - 8 tracks (10 after the first route)
+     - not routed
+     - 10,396 (global route)
+     - 67,668 (global route)
+   * - 64
+     - 35639d2, trial
+     - subiaco_rp
+     - global route: scan chains restitched in 5 ps bands of clock arrival in place of 20; not kept
+     - +12.2
+     - 0
+     - +8.5 (FF)
+     - 4 tracks (5 after the first route)
+     - not routed
+     - 10,274 (global route)
+     - 65,417 (global route)
+   * - 65
+     - 35639d2, trial
+     - subiaco_rp
+     - global route: scan chains restitched in 1 ps bands; not kept
+     - -2.5
+     - -0.0039
+     - +9.1 (FF)
+     - 64 tracks (11 after the first route)
+     - not routed
+     - 10,179 (global route)
+     - 65,263 (global route)
+   * - 66
+     - 35639d2, trial
+     - subiaco_rp
+     - global route: 5 ps bands, stacks on every other rail, placement at 90%; not kept
+     - +12.2
+     - 0
+     - +10.3 (FF)
+     - 2 tracks (0 after the first route)
+     - not routed
+     - 10,001 (global route)
+     - 63,946 (global route)
+   * - 67
+     - 35639d2, trial
+     - subiaco_rp
+     - global route: stacks on every other rail, M5 straps every 5.4 um; not kept
+     - +20.3
+     - 0
+     - +10.2 (FF)
+     - 20 tracks (37 after the first route)
+     - not routed
+     - 10,203 (global route)
+     - 64,684 (global route)
+   * - 68
+     - 35639d2, trial
+     - subiaco_rp
+     - global route: stacks on every other rail, M5 straps every 5.4 um, placement at 85%; not kept
+     - +14.9
+     - 0
+     - +10.3 (FF)
+     - 4 tracks (5 after the first route)
+     - not routed
+     - 10,211 (global route)
+     - 66,825 (global route)
+   * - 69
+     - 35639d2, trial
+     - subiaco_rp
+     - global route: stacks on every other rail, M5 straps every 5.4 um, placement at 90%; kept
+     - +6.8
+     - 0
+     - +10.2 (FF)
+     - 0 tracks (1 after the first route)
+     - not routed
+     - 10,375 (global route)
+     - 68,638 (global route)
+   * - 70
+     - c515b58 with straps at 10.8 um and a routed aim of 5 ps, trial
+     - subiaco_rp
+     - routed, run 59's setting; sign-off slack and drop: 2.83% on VDD fails; not kept
+     - +2.4 (sign-off); +4.0 (flow)
+     - 0
+     - +9.3 (sign-off); +12.8 (FF, flow)
+     - 0 (global route)
+     - 0
+     - 10,083 (global route)
+     - 63,985 (global route)
+   * - 71
+     - c515b58 with a routed aim of 5 ps, trial
+     - subiaco_rp
+     - routed, run 69's setting; sign-off slack, drop, grid, LVS and deck: setup fails
+     - -3.5 (sign-off); +2.9 (flow)
+     - -0.0035 (sign-off)
+     - +12.3 (sign-off); +11.8 (FF, flow)
+     - 0 (global route)
+     - 0
+     - 10,375 (global route)
+     - 68,638 (global route)
+   * - 72
+     - c515b58
+     - subiaco_rp
+     - routed, routed repair aiming at 10 ps; sign-off slack passes
+     - +1.9 (sign-off); +7.8 (flow)
+     - 0
+     - +12.4 (sign-off); +12.6 (FF, flow)
+     - 0 (global route)
+     - 0
+     - 10,718
+     - 74,367
+   * - 73
+     - cad588d, clean clone
+     - rp_lane
+     - make signoff: whole sign-off run, SIGNOFF PASS
+     - +58.1 (sign-off); +67.3 (flow)
+     - 0
+     - +4.5 (sign-off); +7.2 (FF, flow)
+     - 0 (global route)
+     - 0
+     - 3,522
+     - 19,861
+   * - 73
+     - cad588d, clean clone
+     - subiaco_rp
+     - make signoff: whole sign-off run, SIGNOFF PASS; own scripts stop at the placement slack check
+     - +1.9 (sign-off); +7.8 (flow); -27.4 (placement, read back)
+     - 0; -0.245 (placement)
+     - +12.4 (sign-off); +12.6 (FF, flow)
+     - 0 (global route)
+     - 0
+     - 10,718
+     - 74,367
+   * - 74
+     - run 73's build with d6594db
+     - both
+     - make signoff-scripts: every own script passes, the placement slack as listed; flat timing
+       +1.9 ps at SS, +7.4 ps hold at FF
+     - as run 73
+     - as run 73
+     - as run 73
+     - 0 (own overflow check)
+     - 0
+     - as run 73
+     - as run 73
+   * - 75
+     - run 73's build
+     - subiaco_rp
+     - flat timing at TT, functional mode, for the clock arrivals
+     - +113.8 (flat, TT)
+     - 0
+     - not run
+     - as run 73
+     - as run 73
+     - as run 73
+     - as run 73
 
 Records: :doc:`01_first_synthesis`, :doc:`02_first_placement`, :doc:`03_placement_closure`,
-:doc:`04_first_mutants`, :doc:`05_first_route`, :doc:`06_first_full_pass`, :doc:`07_closure`.
+:doc:`04_first_mutants`, :doc:`05_first_route`, :doc:`06_first_full_pass`, :doc:`07_closure`,
+:doc:`08_overflow`.
