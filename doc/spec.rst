@@ -296,13 +296,13 @@ corner the reference is the top register (lane registers and clock gates left ou
 lies nearest the mean of the top's registers. Sign-off, the routed repair stage and flat timing
 all use that definition. The signed-off build gives these arrivals from the clock ports:
 
-.. table:: Clock arrival at the top's port registers (run 40, commit 9c07c97)
+.. table:: Clock arrival at the top's port registers (runs 74 and 75, commit cad588d)
 
    ===========  ==========  ==========  ==========
    Clock        SS          TT          FF
    ===========  ==========  ==========  ==========
-   ``clk``      538.2 ps    414.9 ps    345.1 ps
-   ``axi_clk``  516.8 ps    376.3 ps    294.4 ps
+   ``clk``      521.4 ps    408.9 ps    344.6 ps
+   ``axi_clk``  508.1 ps    370.2 ps    290.0 ps
    ===========  ==========  ==========  ==========
 
 
@@ -451,7 +451,11 @@ but the lanes' supply pins are on M6, and a via stack from M8 reaches M6 only th
 therefore carries supply straps too: a VDD and a VSS strap of 0.64 um, 0.48 um apart, every
 5.4 um, which cross every lane and take each M8 strap down to the lane pins below. On the 64 nm M7
 track pitch the pair covers about 22 of the 84 tracks in each 5.4 um, about 26% of M7, and leaves
-the rest to signal routing (M7 carries about 3% of the top's global-route demand). The control, scan, clock and AXI4-Lite pins are on the
+the rest to signal routing (M7 carries about 3% of the top's global-route demand). The top's own
+cells have M1 and M2 rails and M5 and M6 straps. The M5 straps stand every 5.4 um, and each rail
+meets a strap of its net at every other column, alternating from rail to rail: a rail is fed every
+10.8 um, and a strap column takes half the M4 tracks that a via stack at every rail would take.
+Global routing of the top had left its last tracks over capacity in those columns. The control, scan, clock and AXI4-Lite pins are on the
 west edge. The outline becomes final once the first synthesis gives the lane area.
 
 Outline as placed
