@@ -121,3 +121,12 @@ it reports overflow. On run 65's database it reports 64 tracks and fails, and ``
 check-overflow-bad`` sees it fail on the lane routed again with 80% less capacity. The stack
 removal itself fails if a rail would keep no stack; with the straps set 1,000 um apart it stops at
 the first such rail, as it must.
+
+CI
+--
+
+``sh .ci/run`` on a clean clone of d6594db with an empty HOME passed in 56 minutes, with the
+overflow check at both levels and the placement slack check reading the listed miss as open. It
+ran beside run 74 and run 75 on the same machine, so the time is not comparable with the
+42.3 minutes of abc7540 measured alone. The commits after d6594db change only records and
+documents.
