@@ -11,6 +11,8 @@ export CORNER = WC
 # Wire values for estimates, loaded by every stage
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 export ESTIMATE_TCL ?= $(FLOW_DIR)/estimates.tcl
+# Second setup repair of the placement read back
+export PLACE_REPAIR_TCL ?= $(FLOW_DIR)/place_repair.tcl
 
 # Lane sizing, and the top's bands around the lane row
 export LANE_UTILIZATION = 62

@@ -4,6 +4,19 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_6_place_repair_timing.odb 3_place.sdc
 estimate_parasitics -placement
 
+# Read back, the placement repair's wires estimate heavier than in the repair's own session, and
+# setup can miss. A second round then mends the failing paths on this reading, and the tree stage
+# starts from its result.
+set read_back_wns [sta::worst_slack -max]
+if { $read_back_wns < 0 } {
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  source $::env(PLACE_REPAIR_TCL)
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Legal placement and supplies in one piece, or the level stops here
 check_placement -verbose
 foreach net {VDD VSS} {
@@ -21,6 +34,11 @@ if { [catch { exec git -C [file dirname $::env(FLOW_DIR)] rev-parse --short HEAD
 }
 sta::redirect_file_begin $::env(PLACE_REPORT)
 puts "Placement timing of $::env(DESIGN_NAME), slow corner, checkout $commit"
+if { $read_back_wns < 0 } {
+  puts "Read back, setup missed by [format %.1f [expr { -$read_back_wns }]] ps: repaired again"
+} else {
+  puts "Read back, setup met: no second repair"
+}
 puts "\nFlow constraints (scan_en timed)"
 report_wns -digits 1
 report_tns -digits 1

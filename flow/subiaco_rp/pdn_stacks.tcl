@@ -2,13 +2,25 @@
 # from one strap column to the next. Every gcell edge that global routing left over its capacity lay
 # in a strap column, where a stack takes M4 tracks at each rail; a column now takes half as many.
 # Each rail still meets a strap of its net at every second column, and the top's own cells draw
-# about 33 mW in all.
+# about 33 mW in all. North of the lane row, where the last edges over capacity lay, a rail keeps
+# a stack at every fourth column.
 
 set block [ord::get_db_block]
 set row_box [[lindex [$block getRows] 0] getBBox]
 set row_height [expr { [$row_box yMax] - [$row_box yMin] }]
 set core_y [[$block getCoreArea] yMin]
 set pitch [expr { round($::env(TOP_M5_STRAP_PITCH) * [$block getDefUnits]) }]
+
+# North edge of the lane row
+set lane_north 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "rp_lane" } {
+    set lane_north [expr { max($lane_north, [[$inst getBBox] yMax]) }]
+  }
+}
+if { $lane_north == 0 } {
+  utl::error FLW 953 "No lane found for the north band's via stacks."
+}
 
 proc stack_part { box } {
   if { [$box isVia] } {
@@ -43,7 +55,8 @@ foreach name {VDD VSS} {
   dict for {key boxes} $stacks {
     lassign $key column yc
     set rail [expr { int(round(double($yc - $core_y) / $row_height)) / 2 }]
-    if { ($column + $rail) % 2 } {
+    set share [expr { $yc > $lane_north ? 4 : 2 }]
+    if { ($column + $rail) % $share } {
       foreach box $boxes { odb::dbSBox_destroy $box }
       incr removed
     } else {
