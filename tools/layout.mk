@@ -16,7 +16,7 @@ LANE_ABSTRACT_LEF = $(LANE_VIEWS)/rp_lane.lef
 
 LAYOUT_PLATFORM = $(LAYOUT_ROOT)/build/platform/asap7_rvt_lvt
 LAYOUT_SOURCES = $(wildcard $(LAYOUT_ROOT)/flow/*.mk $(LAYOUT_ROOT)/flow/*.tcl $(LAYOUT_ROOT)/scripts/outline.py) \
-	$(LAYOUT_ROOT)/tools/estimates.tcl
+	$(LAYOUT_ROOT)/tools/estimates.tcl $(LAYOUT_ROOT)/tools/place_repair.tcl
 
 # One OpenROAD-flow-scripts call for a level: $(call layout_flow,LEVEL,NETLIST,SDC,TARGETS).
 # The flow's Makefile runs its targets one at a time, whatever -j the caller runs with.
@@ -24,6 +24,7 @@ layout_flow = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/$(1)/config.mk ROOT=$(LAYOUT_ROOT) \
 	WORK_HOME=$(LAYOUT_ROOT)/build/$(1)/orfs FLOW_HOME=$(FLOW_HOME) \
 	OPENROAD_EXE=$(LAYOUT_PNR) NUM_CORES=$(LAYOUT_THREADS) ESTIMATE_TCL=$(LAYOUT_ROOT)/tools/estimates.tcl \
+	PLACE_REPAIR_TCL=$(LAYOUT_ROOT)/tools/place_repair.tcl \
 	SYNTH_NETLIST_FILES=$(2) SDC_FILE=$(3) $(4)
 layout_results = $(LAYOUT_ROOT)/build/$(1)/orfs/results/asap7/$(1)/base
 
@@ -131,9 +132,9 @@ route-$(1): $(LAYOUT_ROOT)/build/$(1)/reports/route_WC.rpt
 final-$(1): $(LAYOUT_ROOT)/build/$(1)/layout/final.def
 
 # The flow's tree step reads 3_place.odb, a copy of the detailed placement from before the setup
-# repair, so the repaired database takes its place.
+# repair, so the placed database, repaired and read back (flow/place_report.tcl), takes its place.
 $(LAYOUT_ROOT)/build/$(1)/reports/cts_WC.rpt: $(LAYOUT_ROOT)/build/$(1)/placed.def $(4)
-	cp $(call layout_results,$(1))/3_6_place_repair_timing.odb $(call layout_results,$(1))/3_place.odb
+	cp $(LAYOUT_ROOT)/build/$(1)/placed.odb $(call layout_results,$(1))/3_place.odb
 	$$(call route_flow,$(1),$(2),$(3),do-cts)
 	$$(call stage_report,$(1),$(2),$(3),cts,4_cts.odb,placement,BC)
 	$$(call stage_report,$(1),$(2),$(3),cts,4_cts.odb,placement,WC)
