@@ -958,7 +958,161 @@ overflow until a level is routed, and global routing's overflow after. Cells exc
      - as run 73
      - as run 73
      - as run 73
+   * - 76
+     - 2ab676d, trial
+     - subiaco_rp
+     - global route: run 73's setting, read back at placement (-27.4 ps); not kept
+     - +6.8
+     - 0
+     - +10.4 (FF)
+     - 0 tracks (1 after the first route)
+     - not routed
+     - 10,375 (global route)
+     - 68,638 (global route)
+   * - 77
+     - 2ab676d with a full second round, trial
+     - subiaco_rp
+     - global route: placement repaired again on its read-back database, all cells free; not kept
+     - +8.7
+     - 0
+     - +10.4 (FF)
+     - 7 tracks (7 after the first route)
+     - not routed
+     - 9,860 (global route)
+     - 61,624 (global route)
+   * - 78
+     - 2ab676d with a second round of a few cells, trial
+     - subiaco_rp
+     - global route: placement repaired again, a few cells of the failing paths, none moved; not kept
+     - +2.5
+     - 0
+     - +10.1 (FF)
+     - 2 tracks (3 after the first route)
+     - not routed
+     - 10,034 (global route)
+     - 63,845 (global route)
+   * - 79
+     - run 78 with a 15% cut on M6 and M7, trial
+     - subiaco_rp
+     - global route: run 78's tree, M6 and M7 capacity cut by 15% in place of 25%; not kept
+     - +11.7
+     - 0
+     - +9.9 (FF)
+     - 3 tracks (10 after the first route)
+     - not routed
+     - 10,032 (global route)
+     - 63,860 (global route)
+   * - 80
+     - run 78 with placement at 85%, trial
+     - subiaco_rp
+     - global route: placement aims routes at 85%, placement meets setup read back; not kept
+     - +14.9
+     - 0
+     - +10.3 (FF)
+     - 4 tracks (5 after the first route)
+     - not routed
+     - 10,211 (global route)
+     - 66,825 (global route)
+   * - 81
+     - run 78 with the lane row 4.32 um further south, trial
+     - subiaco_rp
+     - global route: south band 51.68 um, north band 44.32 um; not kept
+     - +16.6
+     - 0
+     - +10.6 (FF)
+     - 16 tracks (46 after the first route)
+     - not routed
+     - 10,382 (global route)
+     - 67,669 (global route)
+   * - 82
+     - run 78 with a second sparse band, trial
+     - subiaco_rp
+     - global route: 55% cell density in 8.64 um above the north pin band; not kept
+     - +13.4
+     - 0
+     - +10.2 (FF)
+     - 4 tracks (26 after the first route)
+     - not routed
+     - 10,049 (global route)
+     - 63,578 (global route)
+   * - 83
+     - run 78 with sparse stacks in the north band, trial
+     - subiaco_rp
+     - global route: rails north of the lanes meet a stack at every fourth column; kept
+     - +16.0
+     - 0
+     - +9.7 (FF)
+     - 0 tracks (0 after the first route)
+     - not routed
+     - 9,891 (global route)
+     - 61,981 (global route)
+   * - 84
+     - run 83 with a full second round, trial
+     - subiaco_rp
+     - global route: run 83's grid, the second placement round with all cells free; not kept
+     - +16.9
+     - 0
+     - +10.7 (FF)
+     - 4 tracks (4 after the first route)
+     - not routed
+     - 10,052 (global route)
+     - 64,499 (global route)
+   * - 85
+     - run 83 with placement at 85%, trial
+     - subiaco_rp
+     - global route: run 83's grid, placement at 85%; not kept
+     - +1.3
+     - 0
+     - +10.3 (FF)
+     - 1 track (7 after the first route)
+     - not routed
+     - 10,108 (global route)
+     - 64,934 (global route)
+   * - 86
+     - 7fd9535's files before their commit, trial
+     - subiaco_rp
+     - routed; sign-off slack and drop alone: pass (+10.4 ps, hold +13.0 ps, VDD 1.22%)
+     - +10.4 (sign-off); +14.3 (flow); 0.0 (placement, read back)
+     - 0
+     - +13.0 (sign-off); +13.2 (FF, flow)
+     - 0 (global route)
+     - 0
+     - 10,264 (global route)
+     - 65,162 (global route)
+   * - 87
+     - 85ca491, clean clone
+     - rp_lane
+     - make signoff: whole sign-off run, SIGNOFF PASS
+     - +58.1 (sign-off); +67.3 (flow)
+     - 0
+     - +4.5 (sign-off); +7.2 (FF, flow)
+     - 0 (global route)
+     - 0
+     - 3,522
+     - 19,861
+   * - 87
+     - 85ca491, clean clone
+     - subiaco_rp
+     - make signoff: whole sign-off run, SIGNOFF PASS; every own script passes, status 0; flat timing +10.4 ps at SS, +7.4 ps hold at FF
+     - +10.4 (sign-off); +14.3 (flow); 0.0 (placement, read back)
+     - 0
+     - +13.0 (sign-off); +13.2 (FF, flow)
+     - 0 (global route)
+     - 0
+     - 10,557
+     - 70,171
+   * - 88
+     - run 87's build
+     - subiaco_rp
+     - flat timing at TT, functional mode, for the clock arrivals
+     - +143.6 (flat, TT)
+     - 0
+     - not run
+     - as run 87
+     - as run 87
+     - as run 87
+     - as run 87
 
 Records: :doc:`01_first_synthesis`, :doc:`02_first_placement`, :doc:`03_placement_closure`,
 :doc:`04_first_mutants`, :doc:`05_first_route`, :doc:`06_first_full_pass`, :doc:`07_closure`,
-:doc:`08_overflow`.
+:doc:`08_overflow`, :doc:`09_placement_read_back`.
