@@ -77,8 +77,8 @@ where that run has not been made yet.
        A trial top goes through the drop check before the outline is frozen.
      - sign-off ir check at both levels, with the bumps as the top's sources: the lane passes at
        0.52% (runs 18 and 24); the top read 4.65% in run 19 with the lane's sign-off power of 90 mW,
-       and with its strengthened grid 1.88% on VDD and 1.72% on VSS (run 29); run 73 reads
-       0.49% (VDD) and 0.52% (VSS) in the lane and 1.80% (VDD, 12.6 mV) and 1.76% (VSS) at the top
+       and with its strengthened grid 1.88% on VDD and 1.72% on VSS (run 29); run 87 reads
+       0.49% (VDD) and 0.52% (VSS) in the lane and 1.80% (VDD, 12.6 mV) and 1.77% (VSS) at the top
    * - DR-9
      - One leaf with 90% of T = 32,000 at P = 1,600 gets span 30 at 960 tuples each, and
        partitions 1 and 30 carry about 1.55 shares (1,560 tuples).
@@ -142,7 +142,8 @@ where that run has not been made yet.
      - top global and detailed route: in runs 12 to 28 global route left 90 to 111 tracks over
        capacity on about 100 gcell edges at the lanes' north pins and none in the band; in run 40
        it left 2 tracks on 2 gcell edges in the north band, none in the band's middle, and with the
-       top's via stacks on every other rail it leaves none (run 73). Detailed routing ends with no violation,
+       top's via stacks on every other rail it leaves none (run 73), nor with those north of the
+       lanes at every fourth column (run 87). Detailed routing ends with no violation,
        and the keep-out check holds the band's middle below 20% cell density
    * - DR-18
      - The latency margin depended on the top's skid entries.

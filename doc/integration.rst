@@ -18,7 +18,7 @@ must lie on a 40 um grid over the whole block, with the VDD and VSS grids offset
 axes, and each bump must feed the M9 straps under a 16 um pad. These pads are the block's sources
 in its static drop check.
 
-.. list-table:: Power and drop, measured (run 73, commit cad588d)
+.. list-table:: Power and drop, measured (run 87, commit 85ca491)
    :header-rows: 1
    :widths: 46 54
 
@@ -27,7 +27,7 @@ in its static drop check.
    * - Power of one lane, TT, workload run activity, 2 mW per SRAM on top of its Liberty power
      - 90.0 mW
    * - Power of the block, lanes included
-     - 753.4 mW, about 1,076 mA per rail at 0.7 V
+     - 752.9 mW, about 1,076 mA per rail at 0.7 V
    * - Bumps over the block
      - 98 VDD and 98 VSS on the 40 um grids
    * - Current per bump (block power over 98 bumps)
@@ -35,7 +35,7 @@ in its static drop check.
    * - Static drop inside a lane (its own run, fed at its M6 pins)
      - 0.49% on VDD, 0.52% on VSS (3.7 mV), against 0.75%
    * - Static drop from the bumps to the lanes' pins
-     - 1.80% on VDD (12.6 mV), 1.76% on VSS (12.4 mV), against 2.25%
+     - 1.80% on VDD (12.6 mV), 1.77% on VSS (12.4 mV), against 2.25%
 
 The drop check adds the 2 mW per SRAM of the specification to each SRAM's own Liberty power, so
 each SRAM loads the grid with about 7 mW, and the figures above are conservative. The 3% static
@@ -60,7 +60,7 @@ tree must be balanced to that arrival: it is the insertion delay that the block 
 Sign-off and flat timing both take, for each clock and corner, the top register whose arrival lies
 nearest the mean of the top's registers, lane registers left out.
 
-.. list-table:: Clock arrival at the port registers, from the clock port (runs 74 and 75, commit cad588d)
+.. list-table:: Clock arrival at the port registers, from the clock port (runs 87 and 88, commit 85ca491)
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -69,19 +69,19 @@ nearest the mean of the top's registers, lane registers left out.
      - TT
      - FF
    * - ``clk``
-     - 521.4 ps
-     - 408.9 ps
-     - 344.6 ps
+     - 540.9 ps
+     - 418.9 ps
+     - 348.9 ps
    * - ``axi_clk``
-     - 508.1 ps
-     - 370.2 ps
-     - 290.0 ps
+     - 522.2 ps
+     - 379.3 ps
+     - 296.4 ps
 
 The figures are the arrivals at the reference registers in flat timing of the signed-off layout,
 the average of early and late, from the clock ports with ideal input edges (SS and FF in
 ``make signoff``, TT in a run of the same script at TT). Inside the block the ``axi_clk``
-registers see their clock about 50 ps before the ``clk`` registers at FF on average (291.4 against
-341.1 ps, the clock tree measures of run 74), which the block's own timing covers; at the ports the two clocks must still be in phase, as above.
+registers see their clock about 44 ps before the ``clk`` registers at FF on average (296.9 against
+340.7 ps, the clock tree measures of run 87), which the block's own timing covers; at the ports the two clocks must still be in phase, as above.
 
 
 Resets
@@ -224,7 +224,7 @@ operation. There are 8N + 8 chains, 72 for eight lanes.
      - the top's ``axi_clk`` flip-flops, 1,302
 
 With the longest chain at 1,885 flip-flops, a full load or unload takes 1,885 shift
-cycles, 9.4 us at 200 MHz. The lengths are those of the signed-off build (run 73 of the runs
+cycles, 9.4 us at 200 MHz. The lengths are those of the signed-off build (run 87 of the runs
 table), as the project's scan check and scan shift simulation read them.
 
 Chains are stitched by placement order and never cross a lane boundary. Every flip-flop of a chain

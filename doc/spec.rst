@@ -296,13 +296,13 @@ corner the reference is the top register (lane registers and clock gates left ou
 lies nearest the mean of the top's registers. Sign-off, the routed repair stage and flat timing
 all use that definition. The signed-off build gives these arrivals from the clock ports:
 
-.. table:: Clock arrival at the top's port registers (runs 74 and 75, commit cad588d)
+.. table:: Clock arrival at the top's port registers (runs 87 and 88, commit 85ca491)
 
    ===========  ==========  ==========  ==========
    Clock        SS          TT          FF
    ===========  ==========  ==========  ==========
-   ``clk``      521.4 ps    408.9 ps    344.6 ps
-   ``axi_clk``  508.1 ps    370.2 ps    290.0 ps
+   ``clk``      540.9 ps    418.9 ps    348.9 ps
+   ``axi_clk``  522.2 ps    379.3 ps    296.4 ps
    ===========  ==========  ==========  ==========
 
 
@@ -455,6 +455,7 @@ the rest to signal routing (M7 carries about 3% of the top's global-route demand
 cells have M1 and M2 rails and M5 and M6 straps. The M5 straps stand every 5.4 um, and each rail
 meets a strap of its net at every other column, alternating from rail to rail: a rail is fed every
 10.8 um, and a strap column takes half the M4 tracks that a via stack at every rail would take.
+North of the lane row a rail meets a stack at every fourth column, and is fed every 21.6 um.
 Global routing of the top had left its last tracks over capacity in those columns. The control, scan, clock and AXI4-Lite pins are on the
 west edge. The outline becomes final once the first synthesis gives the lane area.
 
