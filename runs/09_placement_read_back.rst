@@ -1,4 +1,4 @@
-Runs 76 to 88: the top's placement read back, and the north band's via stacks
+Runs 76 to 90: the top's placement read back, and the north band's via stacks
 ===============================================================================
 
 Run 73 signed both levels off, but the own placement slack check stopped it: read back, the top's
@@ -174,3 +174,14 @@ Run 88 ran flat timing at TT on run 87's build, functional mode, for the clock a
 port registers that the specification and the integration notes state: ``clk`` 540.9, 418.9 and
 348.9 ps and ``axi_clk`` 522.2, 379.3 and 296.4 ps at SS, TT and FF (run 73's build: 521.4 and
 508.1 ps at SS).
+
+Run 89 is ``make release`` on run 87's build at checkout 59bb4cd: both release runs end in
+SIGNOFF PASS, and every figure that run 87 recorded in ``runs/signoff.csv`` is met again (18 at the
+lane, 20 at the top). Run 90 is ``make handoff`` on the same build; the standalone constraints of
+each level time its ports as sign-off does (largest difference 0.0000 ps), and the top's worst
+port setup is +10.4 ps at SS.
+
+The lane's views for the top are written one corner a session, as before: the view sessions run
+without the flow's two-corner setting, and in run 87's views the first clock-to-output arc reads
+222 ps at FF against 384 ps at SS, so the fast view does not carry the slow delays.
+

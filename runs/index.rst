@@ -1112,6 +1112,28 @@ overflow until a level is routed, and global routing's overflow after. Cells exc
      - as run 87
      - as run 87
      - as run 87
+   * - 89
+     - 59bb4cd (run 87's build)
+     - both
+     - make release: release runs, SIGNOFF PASS at both levels, every recorded figure as run 87's
+     - as run 87
+     - 0
+     - as run 87
+     - as run 87
+     - 0
+     - as run 87
+     - as run 87
+   * - 90
+     - 59bb4cd (run 87's build)
+     - both
+     - make handoff: views, package and manifest; the standalone constraints' port slacks equal sign-off's
+     - as run 87
+     - 0
+     - as run 87
+     - as run 87
+     - 0
+     - as run 87
+     - as run 87
 
 Records: :doc:`01_first_synthesis`, :doc:`02_first_placement`, :doc:`03_placement_closure`,
 :doc:`04_first_mutants`, :doc:`05_first_route`, :doc:`06_first_full_pass`, :doc:`07_closure`,
