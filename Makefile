@@ -57,8 +57,11 @@ bench-%:
 # netlist, parasitics and constraints flat timing reads
 signoff-layout: $(LEVELS:%=signoff-layout-%) $(LEVELS:%=signoff-slack-%)
 
+# The top's subset is CI's longest step (42 minutes at 3 cores, 22 at 8), and runs mostly alone
+SIGNOFF_LAYOUT_CORES_subiaco_rp ?= 8
 signoff-layout-%: build/%/layout/final.def
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only constrained,exceptions,macros,grid,routing \
+	$(SIGNOFF) run signoff/$*.toml -j $(or $(SIGNOFF_LAYOUT_CORES_$*),$(SIGNOFF_CORES)) \
+		--only constrained,exceptions,macros,grid,routing \
 		--out build/signoff/$*.layout
 
 signoff-slack-%: build/%/layout/final.def
