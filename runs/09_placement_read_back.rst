@@ -185,3 +185,12 @@ The lane's views for the top are written one corner a session, as before: the vi
 without the flow's two-corner setting, and in run 87's views the first clock-to-output arc reads
 222 ps at FF against 384 ps at SS, so the fast view does not carry the slow delays.
 
+
+CI
+--
+
+``sh .ci/run`` on a clean clone of 59bb4cd with an empty HOME passed in 47.9 minutes, run alone on
+this machine. The top's layout sign-off subset set that length: its constrained and exceptions
+checks took 42.5 minutes at 3 cores. Run alone at 8 cores on the same build, the subset took
+22.1 minutes. Commit 8aaf345 gives it 8 cores, and CI on a clean clone of 8aaf345, run alone,
+passed in 27.1 minutes.
