@@ -326,7 +326,7 @@ proc input_line {file} {
 set primary [expr {$corner eq "FF" ? "min" : "max"}]
 set primary_check [expr {$primary eq "min" ? "hold" : "setup"}]
 set root [file dirname [file dirname [file normalize [info script]]]]
-if {[catch { exec git -C $root describe --always --dirty } checkout]} {
+if {[catch { exec python3 $root/scripts/checkout.py } checkout]} {
     set checkout "no checkout"
 }
 set memory "unknown"

@@ -26,7 +26,7 @@ $(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc: $(HANDOFF_ROOT)/constraints/$(1).sdc $(HANDOF
 		$(foreach corner,SS TT FF,$(HANDOFF_SIGNOFF_$(1))/timing/$(2)/$(corner)/effective.sdc)
 	mkdir -p $$(dir $$@)
 	tclsh $(HANDOFF_ROOT)/scripts/handoff_sdc.tcl constraints/$(1).sdc $(2) \
-		$(patsubst $(HANDOFF_ROOT)/%,%,$(HANDOFF_SIGNOFF_$(1))) $$@ "$$$$(git describe --always --dirty)"
+		$(patsubst $(HANDOFF_ROOT)/%,%,$(HANDOFF_SIGNOFF_$(1))) $$@ "$$$$(python3 $(HANDOFF_ROOT)/scripts/checkout.py)"
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
 HANDOFF_SDC_FILES = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc))

@@ -10,6 +10,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+from checkout import checkout as checkout_stamp
+
 ROOT = Path(__file__).resolve().parent.parent
 
 
@@ -44,8 +46,7 @@ def main():
     folder = Path(arguments.folder)
     manifest = folder / "manifest.txt"
     try:
-        checkout = subprocess.run(["git", "-C", str(ROOT), "describe", "--always", "--dirty"],
-                                  check=True, capture_output=True, text=True).stdout.strip()
+        checkout = checkout_stamp()
         files = sorted(path for path in folder.rglob("*") if path.is_file() and path != manifest)
         if not files:
             raise ValueError(f"no file in {folder}")

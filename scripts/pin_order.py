@@ -10,6 +10,7 @@ import subprocess
 import sys
 from pathlib import Path
 
+from checkout import checkout as checkout_stamp
 from layout_db import ORIENT
 
 ROOT = Path(os.path.abspath(__file__)).parent.parent
@@ -71,8 +72,7 @@ def table(def_path):
 
 def header(def_path):
     digest = hashlib.sha256(Path(def_path).read_bytes()).hexdigest()[:16]
-    checkout = subprocess.run(["git", "-C", str(ROOT), "describe", "--always", "--dirty"],
-                              check=True, capture_output=True, text=True).stdout.strip()
+    checkout = checkout_stamp()
     shown = os.path.relpath(os.path.abspath(def_path), ROOT)
     shown = def_path if shown.startswith("..") else shown
     return f"# Written by scripts/pin_order.py from {shown} (sha256 {digest}), checkout {checkout}"

@@ -12,6 +12,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from check_no_slvt import Unparsed, read_text, verilog_cells  # noqa: E402
+from checkout import checkout as checkout_stamp  # noqa: E402
 
 ROOT = Path(os.path.abspath(__file__)).parent.parent
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
@@ -110,8 +111,7 @@ def report(level, instances, areas, named):
 
 def header(design):
     digest = hashlib.sha256(design.read_bytes()).hexdigest()[:16]
-    checkout = subprocess.run(["git", "-C", str(ROOT), "describe", "--always", "--dirty"],
-                              check=True, capture_output=True, text=True).stdout.strip()
+    checkout = checkout_stamp()
     shown = os.path.relpath(os.path.abspath(design), ROOT)
     return f"# Written by scripts/vt_mix.py from {design if shown.startswith('..') else shown} (sha256 {digest}), checkout {checkout}"
 
