@@ -24,8 +24,9 @@ export LANE_PLACED_UTILIZATION_MAX = 72
 export LANE_MIN_CORE_HEIGHT = 190
 export LANE_MARGIN = 1.08
 export LANE_COUNT = 8
-export TOP_SOUTH_BAND = 56
-export TOP_NORTH_BAND = 40
+# The bands' heights are set by the horizontal wires along them (the specification's top outline)
+export TOP_SOUTH_BAND = 40.5
+export TOP_NORTH_BAND = 40.5
 export TOP_CHANNEL = 8.208
 export TOP_SIDE_MARGIN = 4
 export TOP_CORE_MARGIN = 2.16

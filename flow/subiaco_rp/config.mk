@@ -28,6 +28,9 @@ export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/subiaco_rp/pdn.tcl
 # The M2 rails meet the M5 straps at every other rail (flow/subiaco_rp/pdn_stacks.tcl)
 export TOP_M5_STRAP_PITCH = 5.4
+# In the bands a rail meets a stack at every fourth column instead
+export TOP_SOUTH_STACK_SHARE = 4
+export TOP_NORTH_STACK_SHARE = 4
 export POST_PDN_TCL = $(FLOW_DIR)/subiaco_rp/pdn_stacks.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -65,15 +68,16 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/rp_lane_ff.lib
 export SKIP_BUFFER_REMOVAL = 1
 export ECO_PORT_BUFFER = BUFx2_ASAP7_75t_R
 
-# Useful skew after routing: tuple input registers clocked ahead of the mean
-export ECO_SKEW_PORTS = tin_*
+# Useful skew after routing: tuple input registers clocked ahead of the mean, where setup is short
+export ECO_SKEW_PORTS = tin_* tout_ready*
 export ECO_SKEW_EARLY = 0
+export ECO_SKEW_SLACK = 40
 export ECO_SKEW_BUFFER = BUFx12_ASAP7_75t_L
 
-# Setup aim of the routed repair (ps): sign-off extracts the wires again and reads the tuple input
-# paths about 6 ps below the flow, and the second round's hold buffers took another 2 ps after the
-# aim was met, so an aim of 5 ps left -3.5 ps at sign-off
-export ECO_SETUP_MARGIN = 10
+# Setup aim of the routed repair (ps): sign-off extracts the wires again and reads the longest port
+# paths below the flow, by about 6 ps on the tuple inputs of release 1.1 and by 18 ps from
+# tout_ready into lane 1 on the narrower die, where an aim of 10 ps left -7.9 ps at sign-off
+export ECO_SETUP_MARGIN = 20
 
 # Final stage: the merge finds no layout for the SRAM models inside the lanes
 export GDS_ALLOW_EMPTY = fake.*
