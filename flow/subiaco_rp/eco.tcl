@@ -50,15 +50,18 @@ global_route -start_incremental
 
 # Useful skew at the registers behind the ports in ECO_SKEW_PORTS
 # Those input wires run up to 500 um, and the tree clocks some of their registers ahead of its
-# mean. Those that arrive more than ECO_SKEW_EARLY ps early get a buffer of their own on their
-# leaf net, which still leaves them near the mean for the port budgets.
+# mean. Those that arrive more than ECO_SKEW_EARLY ps early and whose setup slack is under
+# ECO_SKEW_SLACK get a buffer of their own on their leaf net, which still leaves them near the mean
+# for the port budgets. Each one skewed costs hold buffers on its input, since the ports' minimum
+# delay is 0, so registers with slack to spare keep their clock.
 if { [info exists ::env(ECO_SKEW_PORTS)] } {
   source $::env(FLOW_DIR)/clock_latency.tcl
   set mean [mean_register_latency clk slow]
   set port_registers {}
-  foreach pin [get_fanout -from [get_ports $::env(ECO_SKEW_PORTS)] -endpoints_only -flat] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if { $iterm != "NULL" } {
+  foreach path [find_timing_paths -path_delay max -from [get_ports $::env(ECO_SKEW_PORTS)] \
+      -slack_max $::env(ECO_SKEW_SLACK) -group_path_count 100000 -endpoint_path_count 1] {
+    set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
+    if { $iterm != "NULL" && ![string match ICG* [[[$iterm getInst] getMaster] getName]] } {
       dict set port_registers [[$iterm getInst] getName] 1
     }
   }
