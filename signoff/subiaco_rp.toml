@@ -123,3 +123,9 @@ load_ff = 3.0
 name = ["clk", "axi_clk", "rst_n", "axi_rst_n"]
 input_ns = [0.0, 0.0]
 driver = "BUFx2_ASAP7_75t_R"
+
+# Release 1.2 outline: the bands sized by the wires along them (Subiaco-RP specification, top
+# outline of release 1.2), at least 10% below the locked outline of release 1.1
+[[goal]]
+figure = "die_area_um2"
+max = 150000
