@@ -183,3 +183,100 @@ where that run has not been made yet.
      - The first tuple accepted after each table select change carries a clear bit, and the spray
        stage clears all 32 offsets before that tuple uses one.
      - bench run ``idle_lane``
+
+Release 1.2 outline
+-------------------
+
+Release 1.2 changes the top's outline (Subiaco-RP specification, Top outline of release 1.2), so
+the new floorplan section was reviewed the same way before layout, against the requirements alone,
+by a reviewer who had no part in it. The reviewer recomputed the die, the bands, the margins, the
+port budgets against the narrower die, the drop split, the track share of the M7 straps and the
+margins' cell density, and found them consistent. The findings below were fixed in the
+specification unless the fix column says otherwise.
+
+.. list-table:: Findings on the release 1.2 outline
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-24
+     - The band capacity counted M2, while the South band section left M2 to the cells. Without
+       M2 a 40.5 um band has 1,107 M4 and M6 tracks after the reserve, fewer than the 1,198 wires
+       at the busiest cut. The tracks per gcell row were also rounded up (25, not 26).
+     - medium
+     - The section states that global route puts about a third of the crossing wires on M2
+       (353 of 1,099 in release 1.1), and gives 25 or 26 tracks a row. The South band section
+       now gives the release 1.2 band.
+     - global route of runs 87 and 102 (wires per layer at the busiest cut)
+   * - DR-25
+     - The 40.5 um bands rest on global route alone, with the rows next to the pins at capacity.
+     - medium
+     - The chosen outline goes through detailed routing and sign-off. The next lower steps are not
+       routed further, since they already fail the flow's aim of no overflow at global route.
+     - release 1.2 sign-off run (router violations, sign-off routing and deck checks)
+   * - DR-26
+     - The stated estimate of the south band (41.7 um) lies above the 40.5 um chosen, yet it was
+       said to bound the trials.
+     - medium
+     - The heights are given as estimates around which the trials were run, and the trials
+       decide.
+     - runs 91 to 110 of the runs table
+   * - DR-27
+     - The power table kept release 1.1's bump count (about 105 per rail) and a lane power
+       density from the planned 66 x 200 um lane. The new die has about 93 bumps a rail, so each
+       carries about 12% more load.
+     - medium
+     - Bump count and density corrected. The top's drop is measured on the new die by sign-off
+       with the bumps generated from its layout.
+     - release 1.2 sign-off run (ir check at the top)
+   * - DR-28
+     - Each um of band height was said to cost 2H um2 of die. The die is 2H x H, so it costs 4H,
+       about 1,090 um2.
+     - medium
+     - Corrected.
+     - none needed
+   * - DR-29
+     - The M7 supply straps are argued from the lanes' M6 pins, although a stack from M8 to M6
+       with landing pads on M7 would reach them. The straps take 26% of M7, and power is to be on
+       M8 and M9.
+     - medium
+     - None in release 1.2, which keeps the signed-off grid of release 1.1. The straps carry each
+       lane's current along its M6 pins between the M8 straps, the top's signals use about 7% of
+       M7, and the 2.25% drop share holds with them. Stacks at the crossings alone were not tried.
+     - release 1.2 sign-off run (ir check); left open in the README
+   * - DR-30
+     - The outline joins the locked limits at RTL freeze, and a new die moves every pin along its
+       edge against the abutting scan engine.
+     - medium
+     - The locked goal of at most 166,500 um2 stands and the release adds a project goal of at
+       most 150,000 um2. The pin order is unchanged. The hand-off's pin tables give the new
+       positions, and the integration notes say that they moved.
+     - sign-off goals check, pin order check, hand-off pin tables
+   * - DR-31
+     - Neither pin layer nor pitch was given: 2,120 pins on 546.48 um come 0.256 um apart, and the
+       west edge's count was missing.
+     - low
+     - The outline table gives both edges (M5 at 0.256 um, 261 pins on M4 at 1.035 um).
+     - pin order check
+   * - DR-32
+     - The north band's share next to the pins matched 18.4 um, not the 17 um stated.
+     - low
+     - The section gives 17.1 um for the south band and 18.4 um, the lanes' halo included, for
+       the north.
+     - none needed
+   * - DR-33
+     - The release 1.1 outline table gave a north band of 40.12 um, which with 56.16 and 192.24 um
+       exceeds the 288.36 um die.
+     - low
+     - Corrected to 39.96 um.
+     - none needed
+   * - DR-34
+     - Rails fed every 10.8 um in general and every 21.6 um in both bands left unclear where
+       10.8 um applies.
+     - low
+     - The section says that 10.8 um applies in the side margins beside the lane row.
+     - own layout checks (power grid)

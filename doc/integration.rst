@@ -4,7 +4,7 @@ Subiaco-RP integration notes
 
 .. sectnum::
 
-Subiaco-RP is a hard block of 576.72 x 288.36 um on ASAP7 without SLVT cells, routed on M1
+Subiaco-RP is a hard block of 546.48 x 273.24 um on ASAP7 without SLVT cells, routed on M1
 to M7 with its power grid on M8 and M9. Its tuple ports face the scan engine on the south edge, and
 its clocks, resets, scan and AXI4-Lite ports are on the west edge. Inside it stand ``N_LANES``
 hardened lanes (planned 8). This note gives what the chip must provide and what it gets back. The
@@ -149,8 +149,10 @@ west to east, with N = ``N_LANES`` and positions counted from 0:
      - 264N to 265N - 1
      - 264N + j is ``tout_ready[j]``
 
-That is 265N pins, 2,120 for eight lanes, about 0.27 um apart on a 576.72 um edge. The exact
-positions are in the block's LEF, and a project script checks the order on every layout. The
+That is 265N pins, 2,120 for eight lanes, about 0.256 um apart on a 546.48 um edge. The exact
+positions are in the block's LEF and its pin table, and a project script checks the order on every
+layout. Release 1.2 keeps the order of release 1.1, but its narrower die moves every pin along the
+edge, so the scan engine must take the positions from the release 1.2 pin table. The
 west-edge pins have no required order.
 
 Port budgets and loads
@@ -240,7 +242,7 @@ Keep-outs and layers
 The block uses every metal from M1 to M9: signals on M2 to M7, the supply grid on M1, M2 and M5 to
 M9, with the bump pads' M9 straps over the whole block. No layer above the block is free for the
 chip's routing, and the chip must not place cells or route over it. The tuple pins fill the south
-edge at a pitch of about 0.27 um on M5 (the block's pin table), so the scan engine should
+edge at a pitch of about 0.256 um on M5 (the block's pin table), so the scan engine should
 abut that edge with its own pins in the same order, and no other wire should cross the south edge.
 The west edge carries the clocks, resets, scan and AXI4-Lite pins; the north and east edges have
 no pins.

@@ -452,12 +452,12 @@ therefore carries supply straps too: a VDD and a VSS strap of 0.64 um, 0.48 um a
 5.4 um, which cross every lane and take each M8 strap down to the lane pins below. On the 64 nm M7
 track pitch the pair covers about 22 of the 84 tracks in each 5.4 um, about 26% of M7, and leaves
 the rest to signal routing (M7 carries about 3% of the top's global-route demand). The top's own
-cells have M1 and M2 rails and M5 and M6 straps. The M5 straps stand every 5.4 um, and each rail
-meets a strap of its net at every other column, alternating from rail to rail: a rail is fed every
-10.8 um, and a strap column takes half the M4 tracks that a via stack at every rail would take.
-North of the lane row a rail meets a stack at every fourth column, and is fed every 21.6 um.
-Global routing of the top had left its last tracks over capacity in those columns. The control, scan, clock and AXI4-Lite pins are on the
-west edge. The outline becomes final once the first synthesis gives the lane area.
+cells have M1 and M2 rails and M5 and M6 straps. The M5 straps stand every 5.4 um. In the side margins beside the
+lane row each rail meets a strap of its net at every other column, alternating from rail to rail:
+a rail is fed every 10.8 um, and a strap column takes half the M4 tracks that a via stack at every
+rail would take. In both bands a rail meets a stack at every fourth column, and is fed every 21.6 um, because
+global routing of the top had left its last tracks over capacity in those columns. The control,
+scan, clock and AXI4-Lite pins are on the west edge. The outline becomes final once the first synthesis gives the lane area.
 
 Outline as placed
 -----------------
@@ -474,7 +474,7 @@ lane leaves the top wider margins rather than a larger north band.
    Level                         Die (um)             Bands and channels (um)
    ============================  ===================  ================================================
    ``rp_lane``                   54.43 x 192.24       macro columns 16.72 (west) and 8.36 (east) wide
-   ``subiaco_rp``                576.72 x 288.36      south 56.16, lane row 192.24, north 40.12,
+   ``subiaco_rp``                576.72 x 288.36      south 56.16, lane row 192.24, north 39.96,
                                                       channels 8.21, side margins 41.9
    ============================  ===================  ================================================
 
@@ -482,6 +482,79 @@ Placement puts ``rp_regs`` at the west end of the north band next to the AXI4-Li
 ``rp_stats`` and then ``rp_rebalancer`` to the east. The plan had the rebalancer before the
 statistics. We left the order to the placer, because no path between the units needs it since the
 rebalancer's merge was pipelined (run 3 of the runs table).
+
+Top outline of release 1.2
+--------------------------
+
+Release 1.1 kept the planned bands on a 576.72 x 288.36 um die. Its lane row is 496.37 um wide
+(eight lanes of 54.864 um and seven channels of 8.208 um), so the 2:1 rule left about 40 um of
+margin at each side, and the bands held 10,557 um2 of cells at 10% (south) and 26% (north) density.
+The top's cells therefore do not size the bands. The wires that run along them do.
+
+The lane row is fixed and the die is 2:1, so the height H = S + 192.24 + N of the south band, the
+lane and the north band sets the whole outline. The width 2H must hold the row with a core margin
+and a few sites at each side, which needs H of at least 252 um. The die is 2H x H, so each um of
+band height costs about 4H, some 1,090 um2 of die. The bands are therefore made as low as their
+wiring allows, and the side margins follow from 2:1.
+
+Only M2, M4 and M6 run horizontally. After the router's 25% reserve, a 0.57 um gcell row holds 25
+or 26 horizontal tracks (11 on M2, 8 or 9 on M4, 6 on M6), about 45 tracks per um of band height.
+M2 counts: in global route it carries about a third of the crossing wires (353 of 1,099 at the
+middle of release 1.1's south band), between the rails and the cells' pins. The south band carries the 1,060 tuple wires that cross the die (section South band) with their
+repeaters, about 1,100 to 1,200 wires at its busiest cut. The north band carries about as many: the
+lanes' counter read data to the rebalancer, the statistics, the configuration writes and the scan
+chains all run along the row. Spread evenly, 1,135 wires would need 25 um of band.
+
+They are not spread evenly. Next to the pins (17.1 um from the die edge, where the tuple pins and
+their 2,120 port buffers stand, and 18.4 um from the lane row's north edge, its 4.32 um halo
+included) each band holds about 640 of them, and there the busiest gcell rows are at capacity: the
+95th percentile of their edge use is 21 to 25 of 24 to 26 tracks. The rest of the band carries the
+remainder.
+
+.. table:: Horizontal wires at each band's busiest cut, global route
+
+   =====  ==============  ===========  =====  =========================  =====================
+   Band   Layout          Height (um)  Wires  Next to the pins           Rest of the band
+   =====  ==============  ===========  =====  =========================  =====================
+   South  release 1.1     56.16        1,135  538, 69% of capacity       597, 34%
+   South  release 1.2     40.50        1,198  641, 82%                   557, 52%
+   North  release 1.1     40.12        1,070  617, 74%                   453, 46%
+   North  release 1.2     40.50        1,079  638, 76%                   441, 44%
+   =====  ==============  ===========  =====  =========================  =====================
+
+Global route closed where the rest of a band ran at about half of its capacity. As an estimate,
+the south band then needs its 17.1 um next to the pins and about 560 wires at 22.8 tracks per um,
+41.7 um in all, and the north band its 18.4 um and about 440 wires, 37.7 um in all. Band heights
+around these estimates were tried on the placement grid of 0.54 um, each taken to global route
+(runs 91 to 107 of the runs table), and the smallest outline that closed has both bands at 40.5 um.
+A south band of 36.72 or 38.88 um left 11 to 17 gcell edges over capacity, all in the rows next to
+the pins, and a north band of 36.72 um left 4 to 23, most of them in the rows above the lanes' halo. With a
+north band of 33.48 um global route left 1,119 edges over capacity. Only the chosen outline was
+taken on to detailed routing and sign-off, since the others already fail the flow's aim of no
+overflow at global route.
+
+.. table:: Top outline of release 1.2
+
+   ============================  ===========================================================
+   Item                          Figure
+   ============================  ===========================================================
+   Die                           546.48 x 273.24 um (149,322 um2, 10.2% below release 1.1)
+   South band                    40.50 um, rows from 6.48 um above the edge
+   Lane row                      192.24 um high, 496.37 um wide, from x = 25.06 um
+   North band                    40.50 um
+   Side margins                  25.06 um each
+   Channels                      8.21 um
+   South-edge pins               2,120 tuple pins on M5, 0.256 um apart
+   West-edge pins                261 pins on M4, 1.035 um apart
+   ============================  ===========================================================
+
+The side margins follow from 2:1. The west margin takes the fan-in of the west-edge pins, about
+940 um2 of cells in release 1.1, which comes to about 19% density at 25 um. The row stays centred,
+because the longest reordering wires are lane 0's outputs and lane 7's inputs, and a shift to
+either side lengthens one of them. The power grid keeps its M5 straps every 5.4 um. In both bands
+a rail meets a via stack of its net at every fourth strap column (every 21.6 um), and in the side
+margins beside the lane row at every other one. The pins keep their order, but their positions
+along the edges move with the narrower die; the hand-off's pin tables give them.
 
 South band
 ----------
@@ -491,10 +564,12 @@ Each lane has 130 tuple-in wires (128 data, valid, ready) and 135 tuple-out wire
 order of the scan engine. The pins of tuple-in lie in the west half of the edge and those of
 tuple-out in the east half, while lanes 0 to 3 stand in the west half. The tuple-in wires of lanes
 4 to 7 (520) and the tuple-out wires of lanes 0 to 3 (540) therefore cross the middle of the die,
-1,060 in all, on M2, M4 and M6, the only horizontal layers. The 56 um band has 1,166 M4 and 875 M6
-tracks, so the crossing wires take about half of them, and M2 is left mostly to the cells (est.).
-The band keeps a low cell density in its middle for the repeaters. A wire runs up to 592 um, about
-300 ps buffered at SS (est.).
+1,060 in all, on M2, M4 and M6, the only horizontal layers. The planned 56 um band had 1,166 M4 and
+875 M6 tracks, so the crossing wires would take about half of them (est.). In global route M2 takes
+about a third of them too, and the 40.5 um band of release 1.2 holds them (section Top outline of
+release 1.2). The band keeps a low cell density in its middle for the repeaters. A wire runs up to
+592 um in the plan, about 300 ps buffered at SS (est.), and up to about 560 um on the die of
+release 1.2.
 
 The reordering can sit on either side of the pin registers. At the ports, an input has
 900.9 - 405 - 27 = 469 ps left and an output 900.9 - 360 - 27 = 514 ps. Between the pin register
@@ -512,13 +587,14 @@ Power and static drop
    SRAM power per lane (2 mW per macro)          22 mW (specification value)
    Lane power                                    32 to 36 mW
    Lane row                                      256 to 288 mW
-   Density over a lane                           2.4 to 2.7 W/mm2
+   Density over a lane                           3.0 to 3.4 W/mm2
    Static drop per rail, lane                    0.75% (5.3 mV at 0.7 V), specification value
    Static drop per rail, top                     2.25% (15.8 mV at 0.7 V), specification value
    Bumps per rail                                40 um grid, VDD and VSS offset by 20 um in
                                                  both axes, 16 um pads on M9
    Load per bump                                 about 4.2 mW, 6 mA per VDD bump
-   Bumps per rail over the die                   about 105
+   Bumps per rail over the die                   about 105 in the plan; 91 VDD and 78 VSS on
+                                                 the die of release 1.2
    ============================================  ===========================================
 
 The 3% static drop per rail is shared out between the levels, because their drops add. The lane is
