@@ -19,17 +19,17 @@ subiaco_rp,bench_cycles,5517
 subiaco_rp,bench_latency_cycles,20
 subiaco_rp,bench_rebalance_cycles,572
 subiaco_rp,bench_tuples_per_kcycle,8000
-subiaco_rp,cell_area_um2,10557.5
-subiaco_rp,core_area_um2,160112
-subiaco_rp,die_area_um2,166303
+subiaco_rp,cell_area_um2,10503.6
+subiaco_rp,core_area_um2,143456
+subiaco_rp,die_area_um2,149320
 subiaco_rp,die_aspect,2
 subiaco_rp,excepted_endpoints,152
 subiaco_rp,exceptions,7
-subiaco_rp,hold_slack_ns,0.013004
+subiaco_rp,hold_slack_ns,0.012222
 subiaco_rp,max_delays_ns,7.7027
 subiaco_rp,period_ns,0.9009
-subiaco_rp,power_mw,752.886
-subiaco_rp,setup_slack_ns,0.01041
+subiaco_rp,power_mw,753.537
+subiaco_rp,setup_slack_ns,0.003624
 subiaco_rp,synth_cells,46758
 subiaco_rp,timed_endpoints,65670
-subiaco_rp,wire_length_um,1.08532e+06
+subiaco_rp,wire_length_um,1.09529e+06
