@@ -18,7 +18,7 @@ must lie on a 40 um grid over the whole block, with the VDD and VSS grids offset
 axes, and each bump must feed the M9 straps under a 16 um pad. These pads are the block's sources
 in its static drop check.
 
-.. list-table:: Power and drop, measured (run 87, commit 85ca491)
+.. list-table:: Power and drop, measured (run 115, commit f8b99d3)
    :header-rows: 1
    :widths: 46 54
 
@@ -27,15 +27,15 @@ in its static drop check.
    * - Power of one lane, TT, workload run activity, 2 mW per SRAM on top of its Liberty power
      - 90.0 mW
    * - Power of the block, lanes included
-     - 752.9 mW, about 1,076 mA per rail at 0.7 V
+     - 753.5 mW, about 1,076 mA per rail at 0.7 V
    * - Bumps over the block
-     - 98 VDD and 98 VSS on the 40 um grids
-   * - Current per bump (block power over 98 bumps)
-     - about 11 mA
+     - 91 VDD and 78 VSS on the 40 um grids
+   * - Current per bump (block power over the bumps of a rail)
+     - about 11.8 mA (VDD), 13.8 mA (VSS)
    * - Static drop inside a lane (its own run, fed at its M6 pins)
      - 0.49% on VDD, 0.52% on VSS (3.7 mV), against 0.75%
    * - Static drop from the bumps to the lanes' pins
-     - 1.80% on VDD (12.6 mV), 1.77% on VSS (12.4 mV), against 2.25%
+     - 2.17% on VDD (15.2 mV), 2.13% on VSS (14.9 mV), against 2.25%
 
 The drop check adds the 2 mW per SRAM of the specification to each SRAM's own Liberty power, so
 each SRAM loads the grid with about 7 mW, and the figures above are conservative. The 3% static
@@ -60,7 +60,7 @@ tree must be balanced to that arrival: it is the insertion delay that the block 
 Sign-off and flat timing both take, for each clock and corner, the top register whose arrival lies
 nearest the mean of the top's registers, lane registers left out.
 
-.. list-table:: Clock arrival at the port registers, from the clock port (runs 87 and 88, commit 85ca491)
+.. list-table:: Clock arrival at the port registers, from the clock port (runs 115 and 118, commit f8b99d3)
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -69,19 +69,20 @@ nearest the mean of the top's registers, lane registers left out.
      - TT
      - FF
    * - ``clk``
-     - 540.9 ps
-     - 418.9 ps
-     - 348.9 ps
+     - 541.5 ps
+     - 407.9 ps
+     - 332.5 ps
    * - ``axi_clk``
-     - 522.2 ps
-     - 379.3 ps
-     - 296.4 ps
+     - 533.4 ps
+     - 399.9 ps
+     - 322.2 ps
 
 The figures are the arrivals at the reference registers in flat timing of the signed-off layout,
 the average of early and late, from the clock ports with ideal input edges (SS and FF in
 ``make signoff``, TT in a run of the same script at TT). Inside the block the ``axi_clk``
-registers see their clock about 44 ps before the ``clk`` registers at FF on average (296.9 against
-340.7 ps, the clock tree measures of run 87), which the block's own timing covers; at the ports the two clocks must still be in phase, as above.
+registers see their clock about 4 ps before the ``clk`` registers at FF on average (316.7 against
+320.4 ps, the clock tree measures of run 115), which the block's own timing covers; at the ports
+the two clocks must still be in phase, as above.
 
 
 Resets

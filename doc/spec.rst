@@ -296,13 +296,13 @@ corner the reference is the top register (lane registers and clock gates left ou
 lies nearest the mean of the top's registers. Sign-off, the routed repair stage and flat timing
 all use that definition. The signed-off build gives these arrivals from the clock ports:
 
-.. table:: Clock arrival at the top's port registers (runs 87 and 88, commit 85ca491)
+.. table:: Clock arrival at the top's port registers (runs 115 and 118, commit f8b99d3)
 
    ===========  ==========  ==========  ==========
    Clock        SS          TT          FF
    ===========  ==========  ==========  ==========
-   ``clk``      540.9 ps    418.9 ps    348.9 ps
-   ``axi_clk``  522.2 ps    379.3 ps    296.4 ps
+   ``clk``      541.5 ps    407.9 ps    332.5 ps
+   ``axi_clk``  533.4 ps    399.9 ps    322.2 ps
    ===========  ==========  ==========  ==========
 
 
@@ -592,7 +592,9 @@ Power and static drop
    Static drop per rail, top                     2.25% (15.8 mV at 0.7 V), specification value
    Bumps per rail                                40 um grid, VDD and VSS offset by 20 um in
                                                  both axes, 16 um pads on M9
-   Load per bump                                 about 4.2 mW, 6 mA per VDD bump
+   Load per bump                                 about 4.2 mW, 6 mA per VDD bump in the plan;
+                                                 about 8.3 mW, 11.8 mA per VDD bump in release
+                                                 1.2 (753.5 mW over 91 bumps)
    Bumps per rail over the die                   about 105 in the plan; 91 VDD and 78 VSS on
                                                  the die of release 1.2
    ============================================  ===========================================

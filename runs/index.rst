@@ -1134,7 +1134,326 @@ overflow until a level is routed, and global routing's overflow after. Cells exc
      - 0
      - as run 87
      - as run 87
+   * - 91
+     - e9c6a54 with S 40.5, N 36.72
+     - subiaco_rp
+     - global route
+     - -3.6
+     - not kept
+     - +8.8
+     - 4
+     - not routed
+     - not read
+     - not read
+   * - 92
+     - e9c6a54 with S 36.72, N 40.5
+     - subiaco_rp
+     - global route
+     - -31.7
+     - not kept
+     - +10.4
+     - 11
+     - not routed
+     - not read
+     - not read
+   * - 93
+     - e9c6a54 with S 34.56, N 34.56
+     - subiaco_rp
+     - global route
+     - -109.6
+     - -21.37
+     - +1.9
+     - 50
+     - not routed
+     - not read
+     - not read
+   * - 94
+     - e9c6a54 with S 40.5, N 36.72, south stacks every fourth column
+     - subiaco_rp
+     - global route
+     - +8.3
+     - 0
+     - +10.2
+     - 6
+     - not routed
+     - not read
+     - not read
+   * - 95
+     - as 94, S 37.8
+     - subiaco_rp
+     - global route
+     - -11.2
+     - not kept
+     - +9.9
+     - not read
+     - not routed
+     - not read
+     - not read
+   * - 96
+     - as 94, N 33.48
+     - subiaco_rp
+     - global route
+     - -83.8
+     - not kept
+     - +7.4
+     - 1,119
+     - not routed
+     - not read
+     - not read
+   * - 97
+     - as 94, S 43.2
+     - subiaco_rp
+     - global route
+     - +3.8
+     - 0
+     - +10.4
+     - 4
+     - not routed
+     - not read
+     - not read
+   * - 98
+     - as 94, S 42.12
+     - subiaco_rp
+     - global route
+     - +10.5
+     - 0
+     - +10.1
+     - 23
+     - not routed
+     - not read
+     - not read
+   * - 99
+     - as 94, S 43.2, N 35.64
+     - subiaco_rp
+     - global route
+     - +3.3
+     - 0
+     - +7.2
+     - not read
+     - not routed
+     - not read
+     - not read
+   * - 100
+     - as 97, stacks every eighth column
+     - subiaco_rp
+     - global route
+     - +4.2
+     - 0
+     - +10.4
+     - not read
+     - not routed
+     - not read
+     - not read
+   * - 101
+     - as 97, 30% density along the south edge
+     - subiaco_rp
+     - global route
+     - -13.1
+     - not kept
+     - +10.7
+     - 12
+     - not routed
+     - not read
+     - not read
+   * - 102
+     - as 94, S 40.5, N 40.5
+     - subiaco_rp
+     - global route
+     - +8.3
+     - 0
+     - +10.9
+     - 0
+     - not routed
+     - not read
+     - 64,865
+   * - 103
+     - as 97, VDD stacks half a share from VSS
+     - subiaco_rp
+     - global route
+     - +3.3
+     - 0
+     - +10.4
+     - 11
+     - not routed
+     - not read
+     - not read
+   * - 104
+     - as 102, stacks as 103
+     - subiaco_rp
+     - global route
+     - +21.8
+     - 0
+     - +10.3
+     - 1
+     - not routed
+     - not read
+     - not read
+   * - 105
+     - as 94, stacks as 103
+     - subiaco_rp
+     - global route
+     - -1.2
+     - not kept
+     - +10.1
+     - 11
+     - not routed
+     - not read
+     - not read
+   * - 106
+     - as 104, S 38.88
+     - subiaco_rp
+     - global route
+     - +0.2
+     - 0
+     - +10.1
+     - 17
+     - not routed
+     - not read
+     - not read
+   * - 107
+     - as 104, N 39.42
+     - subiaco_rp
+     - global route
+     - +14.3
+     - 0
+     - +10.3
+     - 1
+     - not routed
+     - not read
+     - not read
+   * - 108
+     - as 102, no rail stacks (probe)
+     - subiaco_rp
+     - placement, stopped by the grid check
+     - not run
+     - not run
+     - not run
+     - not run
+     - not routed
+     - not read
+     - not read
+   * - 109
+     - as 102, no M5 straps (probe)
+     - subiaco_rp
+     - global route
+     - +10.9
+     - 0
+     - +10.5
+     - 4
+     - not routed
+     - not read
+     - not read
+   * - 110
+     - as 102, on 8 threads
+     - subiaco_rp
+     - global route
+     - +8.3
+     - 0
+     - +10.9
+     - 0
+     - not routed
+     - not read
+     - 64,865
+   * - 111
+     - bd79a4b with release 1.1 routed repair
+     - subiaco_rp
+     - final; sign-off slack check fails on tout_ready[1]
+     - +14.1 (flow); -7.9 (sign-off)
+     - -0.008 (sign-off)
+     - +12.7 (FF, flow)
+     - 0
+     - 0
+     - not read
+     - 69,727
+   * - 112
+     - as 111, chains in tree order, 100 ps
+     - subiaco_rp
+     - global route
+     - -7.5
+     - not kept
+     - +10.3
+     - 2
+     - not routed
+     - not read
+     - not read
+   * - 113
+     - as 111, chains in tree order, 150 ps
+     - subiaco_rp
+     - global route
+     - -2.2
+     - not kept
+     - +10.8
+     - 2
+     - not routed
+     - not read
+     - 63,247
+   * - 114
+     - f8b99d3 content
+     - subiaco_rp
+     - final; sign-off slack, electrical and drop checks pass
+     - +21.1 (flow); +3.6 (sign-off)
+     - 0
+     - +12.5 (FF, flow); +12.2 (sign-off)
+     - 0
+     - 0
+     - 10,504
+     - 68,280
+   * - 115
+     - f8b99d3, clean clone
+     - rp_lane
+     - make signoff: whole sign-off run, SIGNOFF PASS
+     - +58.1 (sign-off); +67.3 (flow)
+     - 0
+     - +4.5 (sign-off); +7.2 (FF, flow)
+     - 0 (global route)
+     - 0
+     - 3,522
+     - 19,861
+   * - 115
+     - f8b99d3, clean clone
+     - subiaco_rp
+     - make signoff: whole sign-off run, SIGNOFF PASS; every own script passes, status 0, 70 minutes; flat timing +3.6 ps at SS, +7.4 ps hold at FF
+     - +3.6 (sign-off); +21.1 (flow); placement read back, second round run
+     - 0
+     - +12.2 (sign-off); +12.5 (FF, flow)
+     - 0 (global route)
+     - 0
+     - 10,504
+     - 68,280
+   * - 116
+     - d3c2886 (run 115's build)
+     - both
+     - make release: release runs, SIGNOFF PASS at both levels, every recorded figure as run 115's, 58 minutes
+     - as run 115
+     - 0
+     - as run 115
+     - as run 115
+     - 0
+     - as run 115
+     - as run 115
+   * - 117
+     - 4388496 (run 115's build)
+     - both
+     - make handoff: views, package and manifest; the standalone constraints' port slacks equal sign-off's
+     - as run 115
+     - 0
+     - as run 115
+     - as run 115
+     - 0
+     - as run 115
+     - as run 115
+   * - 118
+     - run 115's build
+     - subiaco_rp
+     - flat timing at TT, functional mode, for the clock arrivals
+     - +121.6 (flat, TT)
+     - 0
+     - not run
+     - as run 115
+     - as run 115
+     - as run 115
+     - as run 115
 
 Records: :doc:`01_first_synthesis`, :doc:`02_first_placement`, :doc:`03_placement_closure`,
 :doc:`04_first_mutants`, :doc:`05_first_route`, :doc:`06_first_full_pass`, :doc:`07_closure`,
-:doc:`08_overflow`, :doc:`09_placement_read_back`.
+:doc:`08_overflow`, :doc:`09_placement_read_back`, :doc:`10_outline_1_2`.
