@@ -538,7 +538,7 @@ overflow at global route.
    ============================  ===========================================================
    Item                          Figure
    ============================  ===========================================================
-   Die                           546.48 x 273.24 um (149,322 um2, 10.2% below release 1.1)
+   Die                           546.48 x 273.24 um (149,320 um2, 10.2% below release 1.1)
    South band                    40.50 um, rows from 6.48 um above the edge
    Lane row                      192.24 um high, 496.37 um wide, from x = 25.06 um
    North band                    40.50 um
