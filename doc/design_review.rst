@@ -280,3 +280,85 @@ specification unless the fix column says otherwise.
      - low
      - The section says that 10.8 um applies in the side margins beside the lane row.
      - own layout checks (power grid)
+
+Release 1.3 engineering change
+------------------------------
+
+Release 1.3 changes the binary64 key map (Subiaco-RP specification, Key normalization, and
+Release 1.3 engineering change). Before the patches were written, the change and the whole plan
+(the RTL patch, lane cycle 1's timing at SS, the cone to be copied into the routed lane, the frozen
+plan of both levels, the lane's views and the top) went to a reviewer who had no part in them,
+with the requirements. The reviewer simulated the patched ``rp_norm`` on 9,360 keys (every class,
+every single bit alone and with the exponent all ones, random keys) and found the key map, the
+examples, the unchanged register set and ports, and the cone's boundary and counts as stated.
+The findings below were fixed in the specification. The layout change has not been made yet, so
+several rows name runs of its sign-off that are still to come.
+
+.. list-table:: Findings on the release 1.3 change
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-35
+     - The top keeps release 1.2's database, so its final DEF and a ``[frozen]`` start of the same
+       file are one file. The check stops with "frozen.start is the final layout itself", and the
+       top's goals on added, removed and moved cells, which only that check measures, fail too.
+     - medium
+     - The start is release 1.2's ``final.odb``, and the configuration's layout stays the final
+       DEF.
+     - release 1.3 sign-off of the top, frozen and goals checks (not run yet)
+   * - DR-36
+     - A top configuration that names release 1.2's design description runs the bench, coverage
+       and mutants on ``rp_norm`` of release 1.2, and the level check does not see it, since the
+       lane's run read the patched file under another path.
+     - medium
+     - Both release 1.3 configurations name the patched copy's design descriptions.
+     - ``make eco-bench`` (both levels, in CI), ``make eco-function``
+   * - DR-37
+     - Sign-off's deck check draws 36 of the lane's 120 windows. The default draw covers 8 of the
+       12 windows that the patch's cells and rerouted nets reach, and misses (1,2), (1,3), (1,5)
+       and (1,6). About 14 seeds are needed. Fill removed and placed across the whole lane would
+       touch all 120 windows.
+     - medium
+     - Further drc draws with other seeds until every window that the patched DEF changes has
+       been checked, fill removed and placed only in the patch's rows, the windows taken from
+       the difference of the DEFs.
+     - seeded drc runs of the release 1.3 lane sign-off, listed in its record (not run yet)
+   * - DR-38
+     - Run as ``--only drc --seed N`` after the lane's whole run, a further draw empties the
+       lane's sign-off folder and leaves a PARTIAL report, so the top's level check fails.
+     - medium
+     - Each draw writes to an output folder of its own and runs before the lane's whole run.
+     - release 1.3 sign-off of the top, levels check (not run yet)
+   * - DR-39
+     - The windows were taken as 10 um squares, with the cone in six. They are 9.144 x 9.612 um,
+       the cone's cells lie in 5 and its nets reach 12.
+     - low
+     - Corrected.
+     - none needed
+   * - DR-40
+     - The synthesized slacks left out the 27 ps setup uncertainty that the routed figure has, so
+       the loss from synthesis to the routed lane read 162 ps instead of 135 ps.
+     - low
+     - Restated with the uncertainty: +418 ps and +213 ps synthesized, about +78 ps expected
+       after the change.
+     - release 1.3 layout change, slack at SS (not run yet)
+   * - DR-41
+     - Hold was quoted at SS from five bits (+91 ps). Over all 64 bits it is +82.0 ps at SS and
+       +29.6 ps at FF, and the new cone shortens bit 63's path at FF from +40.1 to +35.0 ps in
+       synthesis.
+     - low
+     - The specification gives the FF figures, and the patch is judged for hold at FF on all 64
+       endpoints.
+     - release 1.3 layout change, hold at FF (not run yet)
+   * - DR-42
+     - The plan named neither the lane's Vt mix, which the new cone's 12 LVT cells change, nor the
+       scan shift simulation, the four-state reset check and flat timing on release 1.3's
+       netlists.
+     - low
+     - Listed in the plan's views and own checks.
+     - ``make signoff`` of release 1.3 (not run yet)

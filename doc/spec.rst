@@ -76,22 +76,67 @@ Key normalization
 -----------------
 
 The normalizer maps the key so that unsigned order of the result is the order of the key type
-(``CTRL.key_type``).
+(``CTRL.key_type``). This section gives the map of release 1.3, which replaces release 1.2 as the
+hand-off. The two releases differ only in the binary64 keys that the query engine treats as equal.
 
-.. table:: Key types
+.. table:: Key types (release 1.3)
 
    ====  ==========================  ===================================================
    Code  Type                        Normalized key
    ====  ==========================  ===================================================
    0     unsigned                    unchanged
    1     signed two's complement     bit 63 inverted
-   2     IEEE 754 binary64           negative: all bits inverted; positive: bit 63 inverted
+   2     IEEE 754 binary64           minus zero and NaNs replaced first (below); then
+                                     negative: all bits inverted; positive: bit 63
+                                     inverted
    3     string prefix               bytes reversed, so that key byte 0 (the first
                                      character) becomes the most significant byte
    ====  ==========================  ===================================================
 
-Negative NaNs sort below minus infinity and positive NaNs above plus infinity; minus zero sorts
-just below plus zero.
+For key type 2 the normalizer first replaces the keys of two classes by one key each. Minus zero
+(0x8000_0000_0000_0000) becomes plus zero, and every NaN (exponent all ones and fraction nonzero,
+of either sign, quiet or signalling, with any payload) becomes the quiet NaN
+0x7FF8_0000_0000_0000. The order map then gives both zeros the image 0x8000_0000_0000_0000 and every
+NaN the image 0xFFF8_0000_0000_0000, above plus infinity (0xFFF0_0000_0000_0000). Keys that the
+query engine treats as equal therefore always fall in one leaf and get one base partition and
+span. Only the normalized key changes: the key that leaves the lane is the key that came in.
+
+The binary64 order is then minus infinity, the negative normal and denormal values, both zeros,
+the positive denormal and normal values, plus infinity, and last every NaN. Infinities, denormals
+and every other value keep release 1.2's image.
+
+.. table:: Binary64 images of release 1.2 and release 1.3
+
+   =====================  ==========================  =====================  =====================
+   Key                    Value                       Image, release 1.2     Image, release 1.3
+   =====================  ==========================  =====================  =====================
+   0xFFF0_0000_0000_0000  minus infinity              0x000F_FFFF_FFFF_FFFF  unchanged
+   0x8000_0000_0000_0001  largest negative denormal   0x7FFF_FFFF_FFFF_FFFE  unchanged
+   0x8000_0000_0000_0000  minus zero                  0x7FFF_FFFF_FFFF_FFFF  0x8000_0000_0000_0000
+   0x0000_0000_0000_0000  plus zero                   0x8000_0000_0000_0000  unchanged
+   0x0000_0000_0000_0001  smallest positive denormal  0x8000_0000_0000_0001  unchanged
+   0x7FF0_0000_0000_0000  plus infinity               0xFFF0_0000_0000_0000  unchanged
+   0x7FF0_0000_0000_0001  signalling NaN              0xFFF0_0000_0000_0001  0xFFF8_0000_0000_0000
+   0x7FF8_0000_0000_0000  quiet NaN                   0xFFF8_0000_0000_0000  unchanged
+   0xFFF8_0000_0000_0000  negative quiet NaN          0x0007_FFFF_FFFF_FFFF  0xFFF8_0000_0000_0000
+   0xFFFF_FFFF_FFFF_FFFF  negative NaN                0x0000_0000_0000_0000  0xFFF8_0000_0000_0000
+   =====================  ==========================  =====================  =====================
+
+Two cases show what release 1.2 got wrong. With the level-0 splitter at 0x8000_0000_0000_0000,
+the image of 0.0, release 1.2 sent minus zero left and plus zero right, so the two zeros took
+different leaves. And the NaN 0xFFF8_0000_0000_0000, the default NaN of common processors, mapped
+below minus infinity while 0x7FF8_0000_0000_0000 mapped above plus infinity, so two NaNs landed at
+opposite ends of the key space. In release 1.3 both pairs share an image.
+
+Since the classes collapse, no binary64 key maps to 0x7FFF_FFFF_FFFF_FFFF, to 0x0000_0000_0000_0000
+through 0x000F_FFFF_FFFF_FFFE, or to 0xFFF0_0000_0000_0001 through 0xFFFF_FFFF_FFFF_FFFF other than
+0xFFF8_0000_0000_0000. A leaf that holds only such images gets no binary64 key. Equal images are
+also why the order of binary64 keys is no longer strict: a bench that checks it allows equality.
+
+Release 1.3 changes nothing else. Ports, the register map with ``ID``, the latency, the other key
+types, the splitter format, the flip-flops and the top are as released. ``ID`` still reads
+0x52500008, so software cannot tell release 1.3 from release 1.2. Release 1.3 replaces release 1.2
+as the hand-off, and no system is meant to hold both.
 
 Splitter search
 ---------------
@@ -724,3 +769,132 @@ RTL freeze
 The RTL is frozen at commit 3f70001. The whole sign-off runs of both levels, the design review
 table and the bench called for no further change to it. From then on an RTL change needs a reason
 from a report, a review finding or a failing test, and its commit names that reason.
+
+Release 1.3 engineering change
+==============================
+
+Release 1.3 changes only the binary64 key map in lane cycle 1 (section Key normalization). It is
+made as an engineering change on release 1.2. The frozen RTL, testbench, flow scripts and settings
+stay as they are, so ``make`` still builds release 1.2's databases. The change is a set of patches
+that ``make eco-copy`` applies to a copy under ``build/eco``, in this order.
+
+.. table:: Patches of release 1.3
+
+   =======================================  ======================================================
+   Patch                                    Contents
+   =======================================  ======================================================
+   ``eco/model/float_equality.patch``       reference model, its tests, and the generator's extra
+                                            binary64 keys
+   ``eco/tb/float_equality_cases.patch``    the regenerated ``norm_float.hex`` and its notes
+   ``eco/tb/float_equality_bench.patch``    the testbench
+   ``eco/rtl/float_equality.patch``         ``rp_norm``: zero and NaN detect ahead of the order map
+   =======================================  ======================================================
+
+The two patches under ``eco/tb`` are the test side. Like the testbench, they are not edited once
+they are locked.
+
+RTL change
+----------
+
+``rp_norm`` gains two detects on the incoming key and a replacement ahead of the binary64 map.
+``float_zero`` is the NOR of key bits 62:0, and ``float_nan`` is the AND of bits 62:52 with the OR
+of bits 51:0. A NaN becomes 0x7FF8_0000_0000_0000 and a zero of either sign becomes 0, and the
+result goes through release 1.2's map. The other key types and every flip-flop are untouched, so
+the latency, the lane's ports and its port timing stay as released.
+
+Lane cycle 1 at SS
+------------------
+
+The change lengthens the paths from the lane input register (and ``key_type``) into the 64
+normalized-key bits of the cycle-2 register. We measured those paths with OpenSTA at SS and the
+sign-off SDC (5% late derate, 27 ps setup uncertainty).
+
+.. table:: Worst setup into the normalized key at SS
+
+   ==========================================================  ====================  =============
+   Netlist                                                     Logic levels          Slack
+   ==========================================================  ====================  =============
+   Release 1.2, synthesized, ideal clock, no wires             4                     +418 ps
+   Release 1.2, routed lane of run 115, its SS parasitics      4 (and 1 buffer)      +283 ps
+   Release 1.3, synthesized, ideal clock, no wires             11 (13 in the cone)   +213 ps
+   Release 1.3 after the layout change                         11                    about +78 ps
+                                                                                     (est.)
+   ==========================================================  ====================  =============
+
+The estimate takes over release 1.2's loss of 135 ps from synthesis to the routed lane (wires,
+clock skew, repair). Synthesis builds the 63-bit zero detect as a chain of AND gates, which is
+where the extra levels come from, because this cycle had room. The margin is enough, but thin for
+a patch placed into a full row, so the layout change repairs setup on these 64 endpoints with
+sizing and buffering inside the patch before routing.
+
+Hold binds at FF. The shortest paths into the normalized key have +29.6 ps at FF (bit 36) and
++82.0 ps at SS (bit 3) in release 1.2's routed lane. The new cone does not lengthen every short
+path: in synthesis at FF, bit 63 goes from +40.1 to +35.0 ps, and some bits still have a single
+cell, a few of them LVT. The routed patch is therefore judged for hold at FF on all 64 endpoints.
+
+Patch in the routed lane
+------------------------
+
+No tool computes a functional patch, so the script copies the new logic by structure. Release 1.3
+is synthesized from the patched RTL with the frozen synthesis settings, and the fan-in cones of
+the 64 normalized-key flip-flops are taken from that netlist. Both cones are bounded by the same 66
+registers (the 64 key bits of the lane input register and the two ``key_type`` bits), and register
+names match between the netlists. In release 1.2's routed lane the cones hold 141 cells (136 from
+synthesis, 5 from repair), and in release 1.3's synthesis 218. Of the 141, the 64 key inverters
+also feed the tuple's copy in the cycle-2 register and stay, so 77 cells are removed. The cone
+holds no clock gate, scan cell or hold buffer. The script adds the new cone in the free sites next
+to the flip-flops, legalizes only the new cells, reroutes the nets whose pins changed, and
+removes and places fill only in the rows of the patch. The new cone needs 21.9 um2 and the
+removed cells free 11.9 um2, against 194 um2 of fill and decap in the windows of the
+normalized-key flip-flops. The 12 LVT cells of the new cone change the lane's Vt mix slightly.
+
+Frozen items
+------------
+
+Each level of release 1.3 has its own sign-off configuration with release 1.2's locked limits, a
+``[frozen]`` table and goals of its own. Both configurations name the patched copy's design
+description, so the bench, coverage and mutants of either level run on release 1.3's RTL and
+bench. The start of each ``[frozen]`` table is release 1.2's routed database (``final.odb``),
+while the configuration's layout is the final DEF, since the check refuses to compare a file with
+itself.
+
+.. table:: Frozen plan of release 1.3
+
+   ==============  ==========================================  ====================================
+   Level           Kept as in release 1.2                      Allowed to change
+   ==============  ==========================================  ====================================
+   ``rp_lane``     ports, pins, pin order, outline, clock      the 77 removed cells (listed as
+                   tree (cells, places and sinks), placement   exceptions with a reason), the new
+                   of every other cell                         cone, its repair, the rerouted nets
+                                                               and the fill in the patch's rows
+   ``subiaco_rp``  netlist, placement, clock tree, ports,      nothing of its own; the lane's
+                   pins, pin order, outline, every layer       views and GDS are release 1.3's
+   ==============  ==========================================  ====================================
+
+The lane's goals bound the patch: no cell moved, at most 400 cells added and 200 removed, and the
+die area of release 1.2. The top's goals are no cell added, removed or moved and no net rerouted.
+
+Views, the top and the own checks
+---------------------------------
+
+The lane's views come from the patched database as before: LEF, the netlist, GDS, SDC, and
+Liberty and SPEF for each corner, each corner in a session of its own, from the SDC without
+driving cells. The lane's ports are registered on both sides, so its pins and its port arcs keep
+release 1.2's figures, and only its internal timing and power change. The top's database is
+release 1.2's. It is signed off again with the new lane views, and its GDS is merged again with the
+new lane GDS. The project's own checks run again on release 1.3's netlists and parasitics: the
+scan shift simulation, the four-state reset check, flat timing and the Vt mix of both levels.
+Release 1.3's hand-off replaces release 1.2's.
+
+Deck check of the patch
+-----------------------
+
+Sign-off's deck check splits the lane into 6 x 20 windows of 9.144 x 9.612 um and samples 36 of
+the 120, drawn by a seed. One draw can miss the windows that the patch touches. The old cone lies
+in 5 windows (columns 1 and 2, rows 3, 4 and 7), and the nets that the patch reroutes reach 12
+(columns 1 and 2, rows 2 to 7). The default draw covers 8 of those 12, and about 14 seeds are
+needed to cover them all, about 7.5 minutes each. The lane's sign-off of release 1.3 therefore
+runs further drc draws with other seeds, each with an output folder of its own, until every window
+that the patched DEF changes (cells and rerouted wires) has been checked. They run before the
+lane's whole sign-off run, whose report the top's level check reads, and the record lists the
+seeds and the windows that each covered.
