@@ -22,10 +22,11 @@ include tools/layout.mk
 include tools/reset_check.mk
 include tools/scan_shift.mk
 include scripts/flat_timing.mk
+include scripts/eco.mk
 include tools/saturation.mk
 include tools/handoff.mk scripts/handoff.mk
 
-.PHONY: test ci model-test cases-check bench early signoff-layout flat-timing-ci checks equiv-last \
+.PHONY: test ci eco-ci model-test cases-check bench early signoff-layout flat-timing-ci checks equiv-last \
 	vt-mix-final handoff signoff release signoff-whole signoff-scripts measures
 
 # Continuous integration. Steps run side by side at pinned thread counts: the sign-off bench of
@@ -36,7 +37,11 @@ test:
 	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target ci
 
 ci: bench-subiaco_rp bench-rp_lane final model-test cases-check signoff-layout flat-timing-ci early \
-	checks equiv-last vt-mix-final check-overflow check-overflow-bad
+	checks equiv-last vt-mix-final check-overflow check-overflow-bad eco-ci
+
+# Release 1.3 on the patched copy: model, vectors, bench of both levels, and the patched bench on
+# release 1.2's RTL, which must fail
+eco-ci: eco-bench-subiaco_rp eco-bench-rp_lane eco-rtl12-bench eco-model-test eco-cases-check eco-rtl12-bench-bad
 
 # Reference model and the vectors it writes
 model-test:
