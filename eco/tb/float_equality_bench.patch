@@ -444,8 +444,162 @@ index 37d42c1..88acf4f 100644
      memory.delete();
      for (int i = 0; i < lines; i++) begin
        if ($isunknown(words[i])) begin
+diff --git a/tb/subiaco_rp_tb_axi.svh b/tb/subiaco_rp_tb_axi.svh
+index 87adb18..a004ac9 100644
+--- a/tb/subiaco_rp_tb_axi.svh
++++ b/tb/subiaco_rp_tb_axi.svh
+@@ -416,16 +416,23 @@
+   localparam int STATUS_LAG = PAUSE_ROUND_TRIP;
+ 
+   // CTRL sets pause at full rate with twelve SPLIT_DATA_HI writes behind it, index 511, while one
+-  // tuple enters the given lane delay cycles after the script starts. A write whose effect edge
+-  // finds the tuple inside the lane for the whole status lag must get SLVERR, and one after the tuple
+-  // has left and the status has caught up must get OKAY. Returns the writes that fell in the first
+-  // window.
++  // tuple enters the given lane delay cycles after the script starts. Twelve STATUS reads sample
++  // the allowed bit between the writes. From PAUSE_ROUND_TRIP on, the status counts every tuple
++  // that the lanes took before the pause, and a paused lane takes no more. So a write or read with
++  // the tuple still inside the lane must find writes refused, and once allowed they stay allowed.
++  // A sample after the tuple has left and the status has caught up must find them allowed. Returns
++  // the writes that fell while the tuple was inside.
+   task automatic paused_tuple_trial(int lane, int delay, output int refused_inside);
+     logic [31:0] ctrl;
+     longint pause_edge;
+     longint in_edge;
+     longint out_edge;
+     longint e;
++    longint first_allowed;
++    longint sample_edge [$];
++    bit sample_allowed [$];
++    bit sample_write [$];
++    logic [31:0] status;
+     bit through;
+     int position;
+     string way;
+@@ -434,6 +441,7 @@
+     script_clear();
+     script_write(REG_CTRL, ctrl, 0, 0);
+     for (int i = 0; i < 12; i++) script_write(REG_SPLIT_DATA_HI, 32'h0, 1, 1);
++    for (int i = 0; i < 12; i++) script_read(REG_STATUS, 3);
+     position = ref_model.tuples[lane].size();
+     fork
+       script_run($sformatf("paused tuple, lane %0d delay %0d", lane, delay));
+@@ -454,26 +462,57 @@
+     through = out_edge - in_edge == TUPLE_LATENCY;
+     if (script_writes[0].resp !== RESP_OKAY) fail($sformatf("paused tuple: CTRL write answered %b", script_writes[0].resp));
+ 
+-    // Inside the lane from the edge after its tin handshake up to the lane's output handshake
++    // Samples of the allowed state: the splitter writes, then the STATUS reads
+     for (int i = 1; i < script_writes.size(); i++) begin
+-      e = script_writes[i].b_edge;
++      sample_edge.push_back(script_writes[i].b_edge);
++      sample_allowed.push_back(script_writes[i].resp === RESP_OKAY);
++      sample_write.push_back(1);
+       if (script_writes[i].resp === RESP_SLVERR) split_refused++;
++      if (script_writes[i].resp !== RESP_OKAY && script_writes[i].resp !== RESP_SLVERR) begin
++        fail($sformatf("paused tuple, lane %0d: splitter write answered %b", lane, script_writes[i].resp));
++      end
++    end
++    foreach (script_reads[i]) begin
++      e = script_reads[i].r_edge;
++      status = script_reads[i].data;
++      sample_edge.push_back(e);
++      sample_allowed.push_back(status[STATUS_SPLIT_ALLOWED]);
++      sample_write.push_back(0);
++      if (script_reads[i].resp !== RESP_OKAY ||
++          (e - pause_edge >= PAUSE_ROUND_TRIP && status[STATUS_PAUSED_EMPTY] !== status[STATUS_SPLIT_ALLOWED])) begin
++        fail($sformatf("paused tuple, lane %0d: STATUS at %0d answered %b data %h", lane, e, script_reads[i].resp, status));
++      end
++    end
++
++    // Inside the lane from the edge after its tin handshake up to the lane's output handshake
++    first_allowed = -1;
++    foreach (sample_edge[i]) begin
++      e = sample_edge[i];
+       if (e - pause_edge < PAUSE_ROUND_TRIP) begin
+-        if (script_writes[i].resp !== RESP_SLVERR) begin
+-          fail($sformatf("paused tuple, lane %0d: splitter write %0d cycles after CTRL answered %b", lane, e - pause_edge, script_writes[i].resp));
++        if (sample_allowed[i]) begin
++          fail($sformatf("paused tuple, lane %0d: splitter writes allowed %0d cycles after CTRL", lane, e - pause_edge));
+         end
+-      end else if (through && e - STATUS_LAG >= in_edge + 2 && e <= out_edge - 2) begin
+-        refused_inside++;
+-        if (script_writes[i].resp !== RESP_SLVERR) begin
+-          fail($sformatf("paused tuple, lane %0d: splitter write at %0d answered %b with a tuple inside the lane from %0d to %0d",
+-                         lane, e, script_writes[i].resp, in_edge + 1, out_edge - 1));
++      end else if (through && e >= in_edge + 1 && e <= out_edge - 2) begin
++        if (sample_write[i]) refused_inside++;
++        if (sample_allowed[i]) begin
++          fail($sformatf("paused tuple, lane %0d: splitter writes allowed at %0d with a tuple inside the lane from %0d to %0d",
++                         lane, e, in_edge + 1, out_edge - 1));
+         end
+       end else if (!through || e - STATUS_LAG >= out_edge - 1) begin
+-        if (script_writes[i].resp !== RESP_OKAY) begin
+-          fail($sformatf("paused tuple, lane %0d: splitter write at %0d answered %b, the lane empty since %0d", lane, e,
+-                         script_writes[i].resp, through ? out_edge - 1 : pause_edge));
++        if (!sample_allowed[i]) begin
++          fail($sformatf("paused tuple, lane %0d: splitter writes refused at %0d, the lane empty since %0d", lane, e,
++                         through ? out_edge - 1 : pause_edge));
+         end
+       end
++      if (sample_allowed[i] && e - pause_edge >= PAUSE_ROUND_TRIP && (first_allowed < 0 || e < first_allowed)) first_allowed = e;
++    end
++
++    // Paused lanes only empty, so the state never falls back to refused
++    foreach (sample_edge[i]) begin
++      if (first_allowed >= 0 && sample_edge[i] >= first_allowed && !sample_allowed[i]) begin
++        fail($sformatf("paused tuple, lane %0d: splitter writes refused at %0d after they were allowed at %0d", lane,
++                       sample_edge[i], first_allowed));
++      end
+     end
+     way = through ? "through" : "held ahead of";
+     $display("NOTE %s: lane %0d, tuple at tin edge %0d, %0d after the pause took effect, %s the lane; %0d splitter writes fell while it was inside",
+diff --git a/tb/subiaco_rp_tb_preload.svh b/tb/subiaco_rp_tb_preload.svh
+index a6f8bbf..d20fdf4 100644
+--- a/tb/subiaco_rp_tb_preload.svh
++++ b/tb/subiaco_rp_tb_preload.svh
+@@ -79,6 +79,31 @@
+     end
+   endtask
+ 
++  // The count changes between a LO read and its HI read, with no other read between them: HI still
++  // returns the upper bits of the LO sample. The preload puts the old count back afterwards.
++  task automatic latch_holds();
++    logic [31:0] low;
++    logic [31:0] high;
++    logic [11:0] base [2];
++    longint unsigned original;
++    bit bank;
++    base = '{REG_STAT_CUR, REG_STAT_LAST};
++    for (int kind = 0; kind < 2; kind++) begin
++      for (int p = 0; p < PARTITIONS; p++) begin
++        bank = kind ? !ref_model.count_sel : ref_model.count_sel;
++        original = ref_model.stats[bank][p];
++        read_reg(base[kind] + 12'(8 * p), low);
++        preload_statistics(bank, p, {~original[47:32], original[31:0]});
++        read_reg(base[kind] + 12'(8 * p + 4), high);
++        preload_statistics(bank, p, original);
++        if ({high, low} !== {16'b0, original[47:0]}) begin
++          fail($sformatf("%s[%0d] reads HI %h after its upper bits changed, LO %h, expected %h",
++                         kind ? "STAT_LAST" : "STAT_CUR", p, high, low, original));
++        end
++      end
++    end
++  endtask
++
+   // DR-14 and the saturation of leaf counters: counts preloaded near their limits, then driven across
+   // them by tuples and read at the ports
+   task automatic test_saturation();
+@@ -110,6 +135,7 @@
+     preload_statistics(0, 7, 64'h0000_7FFF_FFFF_FFFE);
+     check_stats();
+     latch_pairs("preloaded");
++    latch_holds();
+ 
+     // Tuples across each carry and into the limit, eight lanes in step
+     for (int j = 0; j < N; j++) begin
 diff --git a/tb/subiaco_rp_tb_tests.svh b/tb/subiaco_rp_tb_tests.svh
-index 94afb1d..3f385e3 100644
+index 94afb1d..cb6423c 100644
 --- a/tb/subiaco_rp_tb_tests.svh
 +++ b/tb/subiaco_rp_tb_tests.svh
 @@ -75,7 +75,10 @@
@@ -468,7 +622,64 @@ index 94afb1d..3f385e3 100644
      set_key_type(0);
  
      // Pause round trip: a splitter write within PAUSE_ROUND_TRIP of a CTRL write is refused
-@@ -982,14 +986,20 @@
+@@ -252,9 +256,56 @@
+     end
+     run_until_sent();
+     for (int j = 0; j < N; j++) ready_percent[j] = 100;
++    lone_tuple_holds();
+     checkpoint("stalls", 1);
+   endtask
+ 
++  // One tuple in each empty lane, with tout_ready low from before it reaches the top's output
++  // register. The register takes it while its skid entry is empty, so tout_valid rises and the
++  // tuple leaves at the first edge from tin + TUPLE_LATENCY on at which tout_ready is high.
++  task automatic lone_tuple_holds();
++    int position [N];
++    bit held [N];
++    int waiting;
++    longint in_edge;
++    longint expected;
++    tuple_t t;
++    for (int round = 0; round < 3; round++) begin
++      wait_empty();
++      for (int j = 0; j < N; j++) begin
++        position[j] = ref_model.tuples[j].size();
++        held[j] = 0;
++        key_queue[j].push_back(neighbour_key(j));
++      end
++      start_traffic(100);
++      waiting = N;
++      while (waiting > 0) begin
++        @(negedge clk);
++        for (int j = 0; j < N; j++) begin
++          if (!held[j] && pending[j].size() > 0) begin
++            in_edge = pending[j][0].in_cycle;
++            hold_from[j] = in_edge + 9 + (j + 3 * round) % 11;
++            hold_to[j] = in_edge + TUPLE_LATENCY + 7 * ((j + round) % 4);
++            held[j] = 1;
++            waiting--;
++          end
++        end
++      end
++      wait_empty();
++      for (int j = 0; j < N; j++) begin
++        t = ref_model.tuples[j][position[j]];
++        expected = t.in_cycle + TUPLE_LATENCY;
++        if (expected >= hold_from[j] && expected < hold_to[j]) expected = hold_to[j];
++        if (t.out_cycle != expected) begin
++          fail($sformatf("lane %0d: lone tuple from tin edge %0d left at %0d, expected %0d with tout_ready low from %0d to %0d",
++                         j, t.in_cycle, t.out_cycle, expected, hold_from[j], hold_to[j]));
++        end
++        hold_from[j] = 0;
++        hold_to[j] = 0;
++      end
++    end
++  endtask
++
+   // DR-1: repeating leaf patterns of period 1 to 4, to one and several leaves, exact totals
+   // DR-2: an epoch marker between back-to-back tuples to one leaf, at every offset 0 to 3
+   task automatic test_counters();
+@@ -982,14 +1033,20 @@
      checkpoint("axi", 1);
    endtask
  
@@ -491,7 +702,7 @@ index 94afb1d..3f385e3 100644
      end
      start_traffic(100);
      for (int step = 0; step < 12; step++) begin
-@@ -1012,12 +1022,123 @@
+@@ -1012,12 +1069,123 @@
          if (!status[STATUS_BUSY] && !status[STATUS_EPOCH_PENDING]) epoch_command(0);
          run_for(40);
        end
@@ -615,7 +826,7 @@ index 94afb1d..3f385e3 100644
    // LAST_TOTAL against the statistics of the same closed epoch, at a quiet point after its swap
    task automatic check_last_total(string tag);
      logic [31:0] low;
-@@ -1042,6 +1163,7 @@
+@@ -1042,6 +1210,7 @@
    // the current one alone
    task automatic boundary_keys(string tag, int first_level, int last_level, bit every_type);
      logic [63:0] value;
@@ -623,7 +834,7 @@ index 94afb1d..3f385e3 100644
      int kt;
      for (int round = 0; round < (every_type ? 4 : 1); round++) begin
        kt = every_type ? round : ref_model.key_type;
-@@ -1049,7 +1171,9 @@
+@@ -1049,7 +1218,9 @@
        for (int h = heap_index(first_level, 0); h < heap_index(last_level + 1, 0); h++) begin
          for (int v = 0; v < BOUNDARY_KEYS; v++) begin
            value = boundary_value(ref_model.splitters[h], v);
@@ -634,7 +845,7 @@ index 94afb1d..3f385e3 100644
          end
        end
        start_traffic(100);
-@@ -1128,16 +1252,25 @@
+@@ -1128,16 +1299,25 @@
      int leaf;
      int depth;
      int h;
@@ -662,7 +873,7 @@ index 94afb1d..3f385e3 100644
          fail($sformatf("%s: splitter %0d does not part leaves %0d and %0d", tag, h, leaf - 1, leaf));
        end
        if (ref_model.tables[ref_model.table_sel][leaf][4:0] == ref_model.tables[ref_model.table_sel][leaf - 1][4:0]) begin
-@@ -1145,7 +1278,9 @@
+@@ -1145,7 +1325,9 @@
        end
        for (int v = 0; v < BOUNDARY_KEYS; v++) begin
          value = boundary_value(splitter, v);
