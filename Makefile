@@ -39,9 +39,10 @@ test:
 ci: bench-subiaco_rp bench-rp_lane final model-test cases-check signoff-layout flat-timing-ci early \
 	checks equiv-last vt-mix-final check-overflow check-overflow-bad eco-ci
 
-# Release 1.3 on the patched copy: model, vectors, bench of both levels, and the patched bench on
-# release 1.2's RTL, which must fail
-eco-ci: eco-bench-subiaco_rp eco-bench-rp_lane eco-rtl12-bench eco-model-test eco-cases-check eco-rtl12-bench-bad
+# Release 1.3 on the patched copy: model, vectors, bench of both levels, the patched bench on
+# release 1.2's RTL, which must fail, and the patched saturation run
+eco-ci: eco-bench-subiaco_rp eco-bench-rp_lane eco-rtl12-bench eco-model-test eco-cases-check eco-rtl12-bench-bad \
+	eco-saturation-check eco-saturation-check-bad
 
 # Reference model and the vectors it writes
 model-test:
