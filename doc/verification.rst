@@ -238,6 +238,179 @@ New checks seen to fail
      - the four changes above
      - fails on each
 
+Release 1.3
+===========
+
+Release 1.3 changes the binary64 key map (Subiaco-RP specification, Key normalization). Its bench,
+vectors, model and RTL are patches in ``eco/`` on the frozen files, which ``make eco-copy``
+applies to a copy under ``build/eco``. The release 1.3 sign-off configurations of both levels name
+that copy, and CI runs their lock, design and bench checks, the patched model's tests and the check
+of the patched vectors.
+
+The patched bench keeps the twelve runs and puts the new cases into ``keys`` and ``mixed``.
+
+.. list-table:: Release 1.3 cases in the bench
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Part
+     - What it checks
+   * - Reference key map
+     - the bench's own map follows release 1.3; images that no binary64 key has give no key, and
+       a leaf that holds only such images counts as empty under key type 2
+   * - Vector order
+     - equal neighbouring images allowed only for key type 2 and only between two zeros or two
+       NaNs; every other pair stays strictly ascending
+   * - Equal keys, uniform tree (``keys``)
+     - 288 directed keys on every lane (both zeros, both infinities, the largest finite values,
+       smallest normals and largest denormals, NaNs with each fraction bit alone and with all ones,
+       of both signs, every single-bit key) and 200 weighted random binary64 keys; the level-0
+       splitter is the image of both zeros, which is example (a)
+   * - Equal keys, directed tree (``keys``)
+     - a valid 511-splitter tree whose flip-flop levels sit at and one above the images of the
+       zeros and the NaN, at 0xFFF0_0000_0000_0001 and around the infinities and largest finite
+       values, so that a wrong image changes the partition; the same keys with 600 random ones per
+       lane, the statistics, and a probe of every leaf
+   * - Weighted binary64 keys
+     - zeros 8%, infinities 4%, NaNs 20% (quiet, signalling, one payload bit low, high or
+       anywhere, all ones, both signs), denormals 10%, largest-exponent finite values 6%,
+       single-bit keys 6%, exponents one short of all ones 4%, other values 42%; also 30% of the
+       keys of ``mixed``
+   * - Key type written in traffic (``mixed``)
+     - four changes without pause (0 to 2, 2 to 1, 1 to 2, 2 to 0); from 16 cycles before the
+       ``CTRL`` write to 32 after its response the lanes send only keys that take one leaf under
+       both types, and every tuple is checked exactly against the type of its ``tin`` edge
+
+   * - Paused lone tuple (``keys``)
+     - twelve ``STATUS`` reads between the twelve refused splitter writes; from
+       ``PAUSE_ROUND_TRIP`` on, every write and read while the tuple is inside a lane finds writes
+       refused, once allowed they stay allowed for the pause, and ``paused_empty`` equals the
+       allowed bit
+   * - Lone tuple held at the output (``stalls``)
+     - one tuple in every empty lane with ``tout_ready`` low when it reaches the top's output
+       register; it leaves at the first edge from ``tin`` + 20 on at which ``tout_ready`` is high
+   * - Statistics latches (saturation run)
+     - each of the 64 LO and HI pairs with the count changed between the LO and the HI read; HI
+       returns the upper bits of the LO sample
+
+The type that a tuple in flight takes at a change is free (Subiaco-RP interface, Where requests
+meet), so the bench cannot tell which one it took and chooses keys for which both give one
+answer.
+
+One existing check changed with the new ``mixed`` traffic. The bench locates a table swap in every
+lane and holds each lane that waited nowhere around the split to one common edge. It used to pick
+that edge by the count of all lanes, so six lanes that had waited in skid buffers, whose splits may
+lie off the edge, outvoted the two lanes that had not and failed one of them. The edge now goes to
+the most lanes that waited nowhere, with all lanes as the tie-break. A lane that waited nowhere and
+disagrees with the others still fails.
+
+The last three rows answer survivors of a second mutant draw (below). The patched saturation run
+passes in 19,929 cycles in the four-state simulator, and fails on the copy whose statistics wrap
+(``make eco-saturation-check`` and ``make eco-saturation-check-bad``, both in CI).
+
+.. list-table:: Release 1.3 bench, coverage and mutants (runs 128 and 129)
+   :header-rows: 1
+   :widths: 16 16 16 18 18 16
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants caught (bar 26 of 30)
+     - Control mutants caught (bar 14 of 20)
+     - Run
+   * - ``subiaco_rp``
+     - 99.5% (873 of 877)
+     - 99.1% (329 of 332)
+     - 28 of 30
+     - 19 of 20
+     - 129
+   * - ``rp_lane``
+     - 100% (230 of 230)
+     - 98.7% (78 of 79)
+     - 29 of 30
+     - 19 of 20, one more proved equivalent
+     - 128
+
+The default draws survive on the same five mutants as release 1.2 (lane 5 and 106, top 3, 26 and
+93), for the reasons above. No mutant of the default draws falls into the new logic, so its
+mutants were made by hand in a copy of the patched ``rp_norm`` and run through the bench, in its
+first version (commit e4d3b09); the later version only adds tests.
+
+.. list-table:: Hand-made mutants of the new logic
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Result
+   * - bit 51 of the replacement NaN inverted
+     - caught by ``keys`` on the directed tree
+   * - bit 0 of the replacement NaN inverted
+     - caught by ``keys`` on the directed tree
+   * - zero detect stuck at 0
+     - caught by ``keys`` and ``mixed``
+   * - NaN detect stuck at 0
+     - caught by ``keys`` and ``mixed``
+   * - NaN detect without key bit 52
+     - caught by ``keys`` and ``mixed``
+   * - NaN detect without key bit 0
+     - caught by ``keys`` and ``mixed``
+   * - zero detect without key bit 62
+     - caught by ``keys`` and ``mixed``
+   * - zero tested ahead of NaN
+     - not caught; a key is never both, so the two orders are equal, which a SAT proof of the two
+       blocks over all keys confirmed
+
+A second draw of both levels (``--seed 1``, for review) first left the lane at 25 of 30, below
+its bar. The frozen bench of release 1.2 catches only 23 of that draw, so the gap is older than
+release 1.3. Three survivors then got the tests above (lane 17 and 20, the empty flag without two
+of its stages; top 98, lane 0's output register free only while ``tout_ready`` is high), and the
+draw now catches 27 of 30 in the lane and 26 of 30 at the top, two more proved equivalent (runs
+130 and 131). For the others no run of the sign-off list can show the change.
+
+.. list-table:: Survivors of the second draw
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Level, number
+     - Change
+     - Why no run of the sign-off list shows it
+   * - lane 21 and 92, top 0
+     - a wrong reset value in the spray registers (one entry, or lane 0's all)
+     - As for top 3 of the default draw: the uniform map after reset has spans of 1, so the spray
+       registers are unused until a swap brings a heavy leaf, and the first tuple after every swap
+       carries the clear bit, which sets all 32 before use.
+   * - lane 24 and 28
+     - the table-busy chain at search stage 12 inverted in one term
+     - The shadow table's drained flag only gates the start of a rebalance, together with the
+       count flag. A tuple that still carries the shadow table at a marker also carries the count
+       select that the marker closes, and the count flag waits for its counter write in cycle 18,
+       after its remap read in cycle 15. A copy with the flag stuck at 1 passes all twelve runs. A
+       late flag can only delay a rebalance with no tuple in flight, whose swap edge the
+       specification leaves free.
+   * - lane 91
+     - the counter banks zeroed in cycles 128 to 255 of initialization instead of 0 to 127
+     - Tuples are refused and no register that could start the rebalancer answers until every lane
+       has finished, so no counter is read between the two, and a reset during initialization
+       starts again from address 0.
+   * - top 6
+     - the rebalancer's read address not cleared while it waits for the drain
+     - Each pass issues exactly 256 reads, so the 8-bit address has wrapped to 0 whenever it waits.
+   * - top 10 and 99
+     - the latch of ``STAT_CUR_HI[29]`` never loads; the latch of ``STAT_LAST_HI[13]`` opens on
+       other reads
+     - Every count that a run of the list reaches is below 2^32, so HI reads 0 either way. The
+       saturation run fails on both.
+   * - top 24
+     - bit 34 of the rebalancer's running sum stuck at 0
+     - It needs 2^34 counted tuples. The saturation run, with T = 0x1E7FFFFF9C, fails on it.
+   * - top 97
+     - bit 13 of the rebalance cycle count stuck at 0
+     - A rebalance takes about 572 to 650 cycles. The saturation run raises the count across bit
+       13 and fails on it.
+
+The patched bench fails on release 1.2's RTL in ``keys`` and ``mixed`` and passes the other ten
+runs, which never use key type 2 (run 127, and ``make eco-rtl12-bench`` in CI).
+
 Known gaps
 ==========
 
@@ -251,3 +424,13 @@ Known gaps
 - The AXI4-Lite rate at full traffic is measured but has no stated figure to meet.
 - The scan shift check is a zero-delay simulation, so it shows connectivity, enables and clocks but
   not shift timing, which static timing covers in the ``shift`` mode.
+- In release 1.3's bench the type-2 branch of the check that a splitter parts two leaves never
+  runs, because the SRAM-level boundary passes run under key type 3. No splitter of levels 5 to 8
+  sits at a zero or NaN image, and key type changes in traffic cover types 0, 1 and 2 only.
+- Release 1.3's check of the empty flag without the cycle-16 register (lane 20 of the second draw)
+  rests on one ``STATUS`` read landing on a one-cycle glitch in one trial; a change of the AXI4-Lite
+  slave's timing could move it. The pause checks read the interface's ``PAUSE_ROUND_TRIP`` as the
+  lag after which the status counts every tuple taken before the pause.
+- The bench's ``PAUSE_ROUND_TRIP`` is 8 cycles where the interface gives 7. Effects fall on
+  ``axi_clk`` edges, so the first allowed write comes at 8 either way, and the frozen bench keeps
+  its figure.
