@@ -1453,7 +1453,173 @@ overflow until a level is routed, and global routing's overflow after. Cells exc
      - as run 115
      - as run 115
      - as run 115
+   * - 119
+     - run 115's build, scripts/norm_key_timing.tcl
+     - rp_lane
+     - static timing into the 64 normalized-key flip-flops, routed and synthesized, release 1.2
+     - +283.4 (SS, routed)
+     - 0
+     - +29.6 (FF, routed)
+     - as run 115
+     - as run 115
+     - as run 115
+     - as run 115
+   * - 120
+     - aeb3ffe with the RTL patch of fe0f4d0, in a worktree
+     - rp_lane
+     - synthesis of release 1.3
+     - +212.7 into the normalized key (ideal clock, no wires)
+     - 0
+     - +33.7 (FF, same)
+     - n/a
+     - n/a
+     - 5,647
+     - 14,939
+   * - 121
+     - e4d3b09 to c13baca
+     - both
+     - release 1.3 configurations: lock, design, bench pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12 runs pass at each level
+   * - 122
+     - c13baca
+     - subiaco_rp
+     - patched bench on release 1.2's RTL: keys and mixed fail, as they must
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 10 of 12 runs pass
+   * - 123
+     - c13baca
+     - rp_lane
+     - release 1.3 coverage and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 29 of 30 caught
+   * - 124
+     - c13baca
+     - subiaco_rp
+     - release 1.3 coverage and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 28 of 30 caught
+   * - 125
+     - c13baca
+     - both
+     - second mutant draw (seed 1): lane below its bar
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - lane 25, top 26 of 30
+   * - 126
+     - c13baca, release 1.2's sources
+     - rp_lane
+     - second mutant draw (seed 1) of the frozen bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 23 of 30 caught
+   * - 127
+     - 3b57e07
+     - subiaco_rp
+     - final patched bench on release 1.2's RTL: keys and mixed fail, as they must
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 10 of 12 runs pass
+   * - 128
+     - 3b57e07
+     - rp_lane
+     - release 1.3 coverage and mutants, final bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 29 of 30 caught
+   * - 129
+     - 3b57e07
+     - subiaco_rp
+     - release 1.3 coverage and mutants, final bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 28 of 30 caught
+   * - 130
+     - 3b57e07
+     - rp_lane
+     - second mutant draw (seed 1), final bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 27 of 30 caught
+   * - 131
+     - 3b57e07
+     - subiaco_rp
+     - second mutant draw (seed 1), final bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 26 of 30, two equivalent
+   * - 132
+     - c13baca, clean clone
+     - both
+     - CI (sh .ci/run), 2,079 s, passed
+     - as run 115
+     - 0
+     - as run 115
+     - 0
+     - 0
+     - as run 115
+     - as run 115
+   * - 133
+     - 9d88bd8, clean clone
+     - both
+     - CI (sh .ci/run), 1,829 s, passed
+     - as run 115
+     - 0
+     - as run 115
+     - 0
+     - 0
+     - as run 115
+     - as run 115
 
 Records: :doc:`01_first_synthesis`, :doc:`02_first_placement`, :doc:`03_placement_closure`,
 :doc:`04_first_mutants`, :doc:`05_first_route`, :doc:`06_first_full_pass`, :doc:`07_closure`,
-:doc:`08_overflow`, :doc:`09_placement_read_back`, :doc:`10_outline_1_2`.
+:doc:`08_overflow`, :doc:`09_placement_read_back`, :doc:`10_outline_1_2`,
+:doc:`11_release_1_3_function`.
