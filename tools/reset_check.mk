@@ -3,6 +3,7 @@
 POPPY ?= poppy
 FLOW_HOME ?= /opt/orfs/flow
 RESET_CHECK_TIME_LIMIT ?= 300
+RESET_CHECK_DIR ?= build/reset_check
 
 # The clock gate model is read from the kit at run time and never copied into the repository
 RESET_CHECK_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -25,11 +26,11 @@ reset-check: reset-check-rp_lane reset-check-subiaco_rp
 define reset_check_rules
 .PHONY: reset-check-$(1)
 reset-check-$(1): $$(RTL_$(1)) $$(RESET_CHECK_MACROS) $$(RESET_CHECK_CELLS) tests/reset/$(1)_reset_tb.sv
-	rm -rf build/reset_check/$(1)
-	mkdir -p build/reset_check/$(1)
-	@$$(call reset_check_sim,$(1),build/reset_check/$(1),$$(RTL_$(1))); \
-	status=$$$$?; cat build/reset_check/$(1)/sim.log; \
-	if [ $$$$status -ne 0 ] || ! grep -q 'X-CHECK $(1) PASS' build/reset_check/$(1)/sim.log; then \
+	rm -rf $(RESET_CHECK_DIR)/$(1)
+	mkdir -p $(RESET_CHECK_DIR)/$(1)
+	@$$(call reset_check_sim,$(1),$(RESET_CHECK_DIR)/$(1),$$(RTL_$(1))); \
+	status=$$$$?; cat $(RESET_CHECK_DIR)/$(1)/sim.log; \
+	if [ $$$$status -ne 0 ] || ! grep -q 'X-CHECK $(1) PASS' $(RESET_CHECK_DIR)/$(1)/sim.log; then \
 		echo "reset-check-$(1): failed (exit $$$$status)" >&2; exit 1; \
 	fi
 endef

@@ -7,6 +7,7 @@ SCAN_SHIFT_TOP_NETLIST ?= build/subiaco_rp/layout/final.v
 SCAN_SHIFT_THREADS ?= 4
 SCAN_SHIFT_SEED ?= 1
 SCAN_SHIFT_TIME_LIMIT ?= 600
+SCAN_SHIFT_DIR ?= build/scan_shift
 
 # The top runs with the lane's netlist under its eight lane instances
 SCAN_SHIFT_NETLISTS_rp_lane = $(SCAN_SHIFT_LANE_NETLIST)
@@ -54,13 +55,13 @@ define scan_shift_rules
 .PHONY: scan-shift-$(1)
 scan-shift-$(1): $$(SCAN_SHIFT_NETLISTS_$(1)) $$(SCAN_SHIFT_MODELS) $$(SCAN_SHIFT_MACROS) $$(SCAN_SHIFT_BENCH) \
 		scripts/scan_chains.py
-	rm -rf build/scan_shift/$(1)
-	mkdir -p build/scan_shift/$(1)
-	$$(call scan_shift_trace,$(1),build/scan_shift/$(1),$$(SCAN_SHIFT_NETLISTS_$(1)))
-	@start=$$$$(date +%s); $$(call scan_shift_sim,build/scan_shift/$(1),$$(SCAN_SHIFT_NETLISTS_$(1))); \
-	status=$$$$?; cat build/scan_shift/$(1)/sim.log; \
+	rm -rf $(SCAN_SHIFT_DIR)/$(1)
+	mkdir -p $(SCAN_SHIFT_DIR)/$(1)
+	$$(call scan_shift_trace,$(1),$(SCAN_SHIFT_DIR)/$(1),$$(SCAN_SHIFT_NETLISTS_$(1)))
+	@start=$$$$(date +%s); $$(call scan_shift_sim,$(SCAN_SHIFT_DIR)/$(1),$$(SCAN_SHIFT_NETLISTS_$(1))); \
+	status=$$$$?; cat $(SCAN_SHIFT_DIR)/$(1)/sim.log; \
 	echo "scan-shift-$(1): simulation took $$$$(( $$$$(date +%s) - start )) s"; \
-	if [ $$$$status -ne 0 ] || ! grep -q '^SCAN-SHIFT $(1) PASS' build/scan_shift/$(1)/sim.log; then \
+	if [ $$$$status -ne 0 ] || ! grep -q '^SCAN-SHIFT $(1) PASS' $(SCAN_SHIFT_DIR)/$(1)/sim.log; then \
 		echo "scan-shift-$(1): failed (exit $$$$status)" >&2; exit 1; \
 	fi
 endef

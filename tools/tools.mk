@@ -48,7 +48,7 @@ $(CURDIR)/build/$(1)/synth/synth.v $(CURDIR)/build/$(1)/synth/synth.sdc: build/$
 endef
 $(foreach level,rp_lane subiaco_rp,$(eval $(call synthesis_rules,$(level))))
 
-# Equivalence of one level
+# Equivalence of one level: $(call equivalence_rules,NAME,TOP) works in build/NAME with RTL_NAME
 # NETLIST defaults to the synthesized netlist; CI passes the flow's last one. eqcheck refuses links
 # and inputs in its working folder, so it runs in the real folder with its inputs one level below.
 # Scan outputs leave both designs, and scan_en is held low, so a stitched netlist compares too.
@@ -58,7 +58,7 @@ equiv-$(1): NETLIST ?= build/$(1)/synth/synth.v
 equiv-$(1): build/$(1)/synth/synth.v
 	rm -rf build/$(1)/equiv
 	mkdir -p build/$(1)/equiv/in
-	TMPDIR=/tmp $(GATESYN) ref --top $(1) $$(addprefix --blackbox ,$$(BLACKBOXES_$(1))) --remove-port scan_out \
+	TMPDIR=/tmp $(GATESYN) ref --top $(2) $$(addprefix --blackbox ,$$(BLACKBOXES_$(1))) --remove-port scan_out \
 		$$(addprefix --lib ,$$(SLOW_LIBS)) --findings build/$(1)/equiv/in/findings.txt \
 		-o build/$(1)/equiv/in/ref.v $$(RTL_$(1))
 	python3 tools/netlist_edit.py drop-output $$(NETLIST) build/$(1)/equiv/in/net.v --port scan_out
@@ -67,8 +67,8 @@ equiv-$(1): build/$(1)/synth/synth.v
 		"input_paths:" \
 		"  - ['in/ref.v', 'in/ref.v.boxes']" \
 		"  - ['in/net.v', 'in/ref.v.boxes']" \
-		"verilog_design1_top: '$(1)'" \
-		"verilog_design2_top: '$(1)'" \
+		"verilog_design1_top: '$(2)'" \
+		"verilog_design2_top: '$(2)'" \
 		"liberty_files: [$$(subst $$(space),$$(comma) ,$$(foreach lib,$$(SLOW_LIBS),'$$(realpath $$(lib))'))]" \
 		"mode: replace" \
 		"golden_x: free" \
@@ -87,4 +87,4 @@ endef
 empty :=
 space := $(empty) $(empty)
 comma := ,
-$(foreach level,rp_lane subiaco_rp,$(eval $(call equivalence_rules,$(level))))
+$(foreach level,rp_lane subiaco_rp,$(eval $(call equivalence_rules,$(level),$(level))))
