@@ -1,8 +1,29 @@
-# Release 1.3 of the top: the frozen sources with the patches in eco/, applied to a
-# copy under build/eco by make eco-copy. The limits are release 1.2's; the layout ECO adds the
-# files, modes and the frozen table.
-include = "signoff/subiaco_rp.limits.toml"
+# Release 1.3 of the top: the frozen sources with the patches in eco/, applied to a copy under
+# build/eco by make eco-copy; release 1.2's routed top, unchanged, with release 1.3's lane views and
+# GDS (Subiaco-RP specification, Release 1.3 engineering change). The limits are release 1.2's.
+include = ["signoff/subiaco_rp.limits.toml", "signoff/subiaco_rp.bumps.toml"]
 design = "designs/subiaco_rp_eco.json"
+related_clocks = [["clk", "axi_clk"]]
+
+# The top's own netlist and layout are release 1.2's; its GDS is merged again with the new lane
+[files]
+synth = "build/subiaco_rp/synth/synth.v"
+def = "build/subiaco_rp_eco/layout/final.def"
+gds = "build/subiaco_rp_eco/layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/subiaco_rp.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/subiaco_rp.sdc"]
+
+[[macro]]
+name = "rp_lane"
+lef = "build/rp_lane_eco/views/rp_lane.lef"
+gds = "build/rp_lane_eco/layout/final.gds"
+lib = { slow = "build/rp_lane_eco/views/rp_lane_ss.lib", typical = "build/rp_lane_eco/views/rp_lane_tt.lib", fast = "build/rp_lane_eco/views/rp_lane_ff.lib" }
 
 [[macro]]
 name = "fakeram_32x46"
@@ -41,3 +62,98 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and stitched after the floorplan"
+
+# AXI4-Lite: address bits 1:0 and the protection attributes are ignored (Subiaco-RP interface,
+# AXI4-Lite port).
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot", "s_axil_arprot"]
+reason = "registers are 32-bit words, so address bits 1:0 select nothing, and the protection attributes are ignored"
+
+# Both resets assert asynchronously and enter only their own two-flop synchronizers.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_core_sync.meta"]
+modes = ["func"]
+reason = "rst_n enters only the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["u_reset.u_axi_sync.meta"]
+modes = ["func"]
+reason = "axi_rst_n enters only the AXI reset synchronizer"
+
+# The lanes' scan inputs are cut for setup in the functional mode and timed as data in shift.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["g_lane[*].u_lane.scan_in"]
+modes = ["func"]
+reason = "with scan_en held low every scan mux in the lanes selects its data input, so a lane's scan inputs reach no register in the functional mode"
+
+[platform]
+lef = ["build/platform/asap7_rvt_lvt/lef/asap7_tech_1x_201209.lef", "build/platform/asap7_rvt_lvt/lef/asap7sc7p5t_28_R_1x_220121a.lef", "build/platform/asap7_rvt_lvt/lef/asap7sc7p5t_28_L_1x_220121a.lef"]
+gds = ["build/platform/asap7_rvt_lvt/gds/asap7sc7p5t_28_R_220121a.gds", "build/platform/asap7_rvt_lvt/gds/asap7sc7p5t_28_L_220121a.gds"]
+
+# Port entries beyond the specification's: shift mode keeps the functional
+# budgets, scan ports take a quarter of the period, and clock and reset ports
+# carry no budget of their own.
+[[timing.port]]
+name = ["tin_*", "tout_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.405]
+output_ns = [0.0, 0.360]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = ["s_axil_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.990]
+output_ns = [0.0, 0.990]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 6.0
+
+[[timing.port]]
+name = ["scan_en", "scan_in", "scan_out"]
+input_pct = [0, 25]
+output_pct = [0, 25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = ["clk", "axi_clk", "rst_n", "axi_rst_n"]
+input_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+# Release 1.2 outline: the bands sized by the wires along them (Subiaco-RP specification, top
+# outline of release 1.2), at least 10% below the locked outline of release 1.1
+[[goal]]
+figure = "die_area_um2"
+max = 150000
+
+# Release 1.2's routed top is the start, as its DEF, since sign-off reads no database of the
+# router. Nothing of the top may change.
+[frozen]
+start = "build/subiaco_rp_eco/start/release_1_2.odb"
+keep = ["netlist", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V0", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+reason = "release 1.3 changes only the lane; the top keeps release 1.2's database"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
