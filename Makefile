@@ -6,7 +6,7 @@
 # make release   the release runs of sign-off on release 1.3 of the same build (release-1.2: 1.2's)
 # make place     synthesis and placement of the lane, then of the top
 # make final     both levels routed, with DEF, GDS and netlist under build/LEVEL/layout
-# make handoff   views, netlists, GDS, constraints, pin tables and Vt mix of both levels
+# make handoff   views, netlists, GDS, constraints, pin tables and Vt mix of both levels (release 1.3)
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := test
@@ -29,7 +29,7 @@ include tools/saturation.mk
 include tools/handoff.mk scripts/handoff.mk
 
 .PHONY: test ci eco-ci model-test cases-check bench early signoff-layout flat-timing-ci checks equiv-last \
-	vt-mix-final handoff signoff release release-1.2 signoff-whole signoff-scripts measures
+	vt-mix-final handoff handoff-1.2 signoff release release-1.2 signoff-whole signoff-scripts measures
 
 # Continuous integration. Steps run side by side at pinned thread counts: the sign-off bench of
 # each level at SIGNOFF_CORES, the layout flow at LAYOUT_THREADS, later the layout subsets and
@@ -64,11 +64,13 @@ model-test:
 cases-check:
 	python3 model/gen_cases.py --check
 
-# Sign-off subset on the sources at each level
+# Sign-off subset on the sources at each level. The benches and mutants take CPU at a lower
+# priority, so that the layout flow and the top's layout subset, which set CI's length, go first.
+BENCH_NICE ?= nice -n 10
 bench: $(LEVELS:%=bench-%)
 
 bench-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
+	$(BENCH_NICE) $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants \
 		--out build/signoff/$*.bench
 
 # Sign-off subsets on each level's final layout, anything that fails listed in signoff/pending:
@@ -215,5 +217,12 @@ signoff-scripts: reset-check reset-check-bad saturation-check saturation-check-b
 	$(MAKE) --no-print-directory flat-timing-bad
 	$(MAKE) --no-print-directory vt-mix-final
 
-# Hand-off under build/handoff, with its manifest, and the test of its constraints
-handoff: views-rp_lane final-subiaco_rp handoff-package handoff-sdc-check
+# Hand-off of release 1.3 under build/handoff, with its manifest, and the test of its constraints,
+# from release 1.3's whole runs; handoff-1.2 makes release 1.2's from its own
+handoff: eco-build
+	$(MAKE) --no-print-directory handoff-package handoff-sdc-check HANDOFF_TOP_FLOW=subiaco_rp_eco \
+		HANDOFF_BUILD_rp_lane=build/rp_lane_eco HANDOFF_BUILD_subiaco_rp=build/subiaco_rp_eco \
+		HANDOFF_LANE_VIEWS=$(CURDIR)/build/rp_lane_eco/views HANDOFF_VT_MIX_CHECK=eco-vt-mix-report-check \
+		HANDOFF_SIGNOFF_rp_lane=$(CURDIR)/build/signoff/rp_lane_eco HANDOFF_SIGNOFF_subiaco_rp=$(CURDIR)/build/signoff/subiaco_rp_eco
+
+handoff-1.2: views-rp_lane final-subiaco_rp handoff-package handoff-sdc-check

@@ -13,10 +13,14 @@ HANDOFF_UNSIGNED ?= 0
 HANDOFF_SIGNOFF_rp_lane ?= $(HANDOFF_ROOT)/build/signoff/rp_lane
 HANDOFF_SIGNOFF_subiaco_rp ?= $(HANDOFF_ROOT)/build/signoff/subiaco_rp
 HANDOFF_LANE_VIEWS ?= $(HANDOFF_ROOT)/build/rp_lane/views
+# Build folder of each level's final layout, and the check of the committed Vt mix reports
+HANDOFF_BUILD_rp_lane ?= build/rp_lane
+HANDOFF_BUILD_subiaco_rp ?= build/subiaco_rp
+HANDOFF_VT_MIX_CHECK ?= vt-mix-report-check
 
 # Final DEF that the pin tables and the Vt mix reports are made from and checked against
-PIN_ORDER_DEF_rp_lane ?= $(HANDOFF_ROOT)/build/rp_lane/layout/final.def
-PIN_ORDER_DEF_subiaco_rp ?= $(HANDOFF_ROOT)/build/subiaco_rp/layout/final.def
+PIN_ORDER_DEF_rp_lane ?= $(HANDOFF_ROOT)/$(HANDOFF_BUILD_rp_lane)/layout/final.def
+PIN_ORDER_DEF_subiaco_rp ?= $(HANDOFF_ROOT)/$(HANDOFF_BUILD_subiaco_rp)/layout/final.def
 
 .PHONY: handoff-package handoff-sdc handoff-sdc-check handoff-sdc-check-bad pin-order pin-order-check pin-order-bad
 
@@ -110,15 +114,16 @@ pin-order-bad:
 # Package: each level's GDS, netlist, LEF, Liberty and parasitics at SS, TT and FF, constraints of
 # both modes, pin table and Vt mix, with the manifest. The committed tables must hold this build.
 HANDOFF_LANE_PACKAGE = $(HANDOFF_DIR)/rp_lane
-handoff-package: $(LANE_VIEW_FILES) $(TOP_VIEW_FILES) $(HANDOFF_SDC_FILES) $(HANDOFF_ROOT)/build/subiaco_rp/layout/final.def
-	$(MAKE) --no-print-directory pin-order-check vt-mix-report-check
+handoff-package: $(HANDOFF_LANE_VIEWS)/rp_lane.lef $(TOP_VIEW_FILES) $(HANDOFF_SDC_FILES) \
+		$(HANDOFF_ROOT)/$(HANDOFF_BUILD_subiaco_rp)/layout/final.def
+	$(MAKE) --no-print-directory pin-order-check $(HANDOFF_VT_MIX_CHECK)
 	mkdir -p $(HANDOFF_LANE_PACKAGE)
-	cp $(LANE_ABSTRACT_LEF) $(foreach corner,ss tt ff,$(LANE_VIEWS)/rp_lane_$(corner).lib $(LANE_VIEWS)/rp_lane_$(corner).spef) \
-		$(HANDOFF_LANE_PACKAGE)/
-	$(foreach level,$(HANDOFF_LEVELS),cp build/$(level)/layout/final.gds $(HANDOFF_DIR)/$(level)/$(level).gds && \
-		cp build/$(level)/layout/final.v $(HANDOFF_DIR)/$(level)/$(level).v && \
-		python3 scripts/pin_order.py build/$(level)/layout/final.def --output $(HANDOFF_DIR)/$(level)/$(level)_pins.csv && \
-		python3 scripts/vt_mix.py build/$(level)/layout/final.def --level $(level) --lef $(VT_MIX_LEFS) \
+	cp $(HANDOFF_LANE_VIEWS)/rp_lane.lef $(foreach corner,ss tt ff,$(HANDOFF_LANE_VIEWS)/rp_lane_$(corner).lib \
+		$(HANDOFF_LANE_VIEWS)/rp_lane_$(corner).spef) $(HANDOFF_LANE_PACKAGE)/
+	$(foreach level,$(HANDOFF_LEVELS),cp $(HANDOFF_BUILD_$(level))/layout/final.gds $(HANDOFF_DIR)/$(level)/$(level).gds && \
+		cp $(HANDOFF_BUILD_$(level))/layout/final.v $(HANDOFF_DIR)/$(level)/$(level).v && \
+		python3 scripts/pin_order.py $(HANDOFF_BUILD_$(level))/layout/final.def --output $(HANDOFF_DIR)/$(level)/$(level)_pins.csv && \
+		python3 scripts/vt_mix.py $(HANDOFF_BUILD_$(level))/layout/final.def --level $(level) --lef $(VT_MIX_LEFS) \
 			--output $(HANDOFF_DIR)/$(level)/$(level)_vt_mix.txt > /dev/null &&) true
 	python3 scripts/handoff_manifest.py $(HANDOFF_DIR) \
 		--signoff $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_SIGNOFF_$(level))/report.json) $(if $(filter 1,$(HANDOFF_UNSIGNED)),--unsigned)
