@@ -24,6 +24,8 @@ name = "rp_lane"
 lef = "build/rp_lane_eco/views/rp_lane.lef"
 gds = "build/rp_lane_eco/layout/final.gds"
 lib = { slow = "build/rp_lane_eco/views/rp_lane_ss.lib", typical = "build/rp_lane_eco/views/rp_lane_tt.lib", fast = "build/rp_lane_eco/views/rp_lane_ff.lib" }
+# The lane's whole run of release 1.3; its seeded deck-check draws judge the same GDS
+report = "build/signoff/rp_lane_eco/report.json"
 
 [[macro]]
 name = "fakeram_32x46"
