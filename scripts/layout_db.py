@@ -198,7 +198,9 @@ class Layout:
         for words in self._statements(section):
             name = words[0]
             terms = []
-            for match in re.finditer(r"\(\s*(\S+)\s+(\S+)\s*\)", " ".join(words[1:])):
+            # Connections come before the first '+'; a routed DEF's wiring follows it
+            connections = " ".join(words[1:]).split(" + ")[0]
+            for match in re.finditer(r"\(\s*(\S+)\s+(\S+)\s*\)", connections):
                 terms.append((match.group(1), match.group(2)))
             wires = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", " ".join(words[1:])))
             nets[name] = {"terms": terms, "layers": wires}
