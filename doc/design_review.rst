@@ -308,9 +308,10 @@ several rows name runs of its sign-off that are still to come.
        file are one file. The check stops with "frozen.start is the final layout itself", and the
        top's goals on added, removed and moved cells, which only that check measures, fail too.
      - medium
-     - The start is release 1.2's ``final.odb``, and the configuration's layout stays the final
-       DEF.
-     - release 1.3 sign-off of the top, frozen and goals checks (not run yet)
+     - The start is release 1.2's routed top, and the configuration's layout stays the final
+       DEF. Sign-off cannot read the router's ``final.odb`` (a newer schema, run 137), so the
+       start is release 1.2's DEF read into an OpenROAD database.
+     - release 1.3 sign-off of the top, frozen and goals checks (runs 137 and 139)
    * - DR-36
      - A top configuration that names release 1.2's design description runs the bench, coverage
        and mutants on ``rp_norm`` of release 1.2, and the level check does not see it, since the
@@ -327,13 +328,14 @@ several rows name runs of its sign-off that are still to come.
      - Further drc draws with other seeds until every window that the patched DEF changes has
        been checked, fill removed and placed only in the patch's rows, the windows taken from
        the difference of the DEFs.
-     - seeded drc runs of the release 1.3 lane sign-off, listed in its record (not run yet)
+     - seeded drc runs of the release 1.3 lane sign-off and ``make eco-windows`` (runs 136 and
+       139); the change touches 29 windows, since the router reroutes neighbouring nets too
    * - DR-38
      - Run as ``--only drc --seed N`` after the lane's whole run, a further draw empties the
        lane's sign-off folder and leaves a PARTIAL report, so the top's level check fails.
      - medium
      - Each draw writes to an output folder of its own and runs before the lane's whole run.
-     - release 1.3 sign-off of the top, levels check (not run yet)
+     - release 1.3 sign-off of the top, levels check (run 139)
    * - DR-39
      - The windows were taken as 10 um squares, with the cone in six. They are 9.144 x 9.612 um,
        the cone's cells lie in 5 and its nets reach 12.
@@ -346,7 +348,7 @@ several rows name runs of its sign-off that are still to come.
      - low
      - Restated with the uncertainty: +418 ps and +213 ps synthesized, about +78 ps expected
        after the change.
-     - release 1.3 layout change, slack at SS (not run yet)
+     - release 1.3 layout change, slack at SS (runs 135 and 139)
    * - DR-41
      - Hold was quoted at SS from five bits (+91 ps). Over all 64 bits it is +82.0 ps at SS and
        +29.6 ps at FF, and the new cone shortens bit 63's path at FF from +40.1 to +35.0 ps in
@@ -354,11 +356,11 @@ several rows name runs of its sign-off that are still to come.
      - low
      - The specification gives the FF figures, and the patch is judged for hold at FF on all 64
        endpoints.
-     - release 1.3 layout change, hold at FF (not run yet)
+     - release 1.3 layout change, hold at FF (runs 135 and 139)
    * - DR-42
      - The plan named neither the lane's Vt mix, which the new cone's 12 LVT cells change, nor the
        scan shift simulation, the four-state reset check and flat timing on release 1.3's
        netlists.
      - low
      - Listed in the plan's views and own checks.
-     - ``make signoff`` of release 1.3 (not run yet)
+     - ``make signoff`` of release 1.3 (run 139)

@@ -10,6 +10,29 @@ its clocks, resets, scan and AXI4-Lite ports are on the west edge. Inside it sta
 hardened lanes (planned 8). This note gives what the chip must provide and what it gets back. The
 ports and registers are specified in the Subiaco-RP interface.
 
+Release 1.3
+===========
+
+Release 1.3 changes only the lane's binary64 key map (Subiaco-RP specification, Key normalization
+and Release 1.3 engineering change). For chip integration:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Release 1.3 against release 1.2
+   * - Top layout, outline, ports, pins and pin order
+     - unchanged: the top's routed database is release 1.2's
+   * - Registers, ``ID`` (0x52500008), latency, port budgets and loads
+     - unchanged; ``ID`` does not tell the releases apart
+   * - Power feed, clocks, clock arrivals, resets and scan
+     - unchanged as given below; the lanes' scan chains keep their order and length
+   * - Lane views (LEF, Liberty and SPEF at SS, TT and FF), lane netlist and lane GDS
+     - new, written from the changed lane; the LEF is equal to release 1.2's
+   * - The block's GDS
+     - merged again with the new lane GDS; the hand-off of release 1.3 replaces release 1.2's
+
 Power feed
 ==========
 

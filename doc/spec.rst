@@ -817,8 +817,9 @@ sign-off SDC (5% late derate, 27 ps setup uncertainty).
    Release 1.2, synthesized, ideal clock, no wires             4                     +418 ps
    Release 1.2, routed lane of run 115, its SS parasitics      4 (and 1 buffer)      +283 ps
    Release 1.3, synthesized, ideal clock, no wires             11 (13 in the cone)   +213 ps
-   Release 1.3 after the layout change                         11                    about +78 ps
+   Release 1.3 after the layout change, planned                11                    about +78 ps
                                                                                      (est.)
+   Release 1.3, routed lane (run 139), its SS parasitics       12 cells              +85.0 ps
    ==========================================================  ====================  =============
 
 The estimate takes over release 1.2's loss of 135 ps from synthesis to the routed lane (wires,
@@ -830,23 +831,40 @@ sizing and buffering inside the patch before routing.
 Hold binds at FF. The shortest paths into the normalized key have +29.6 ps at FF (bit 36) and
 +82.0 ps at SS (bit 3) in release 1.2's routed lane. The new cone does not lengthen every short
 path: in synthesis at FF, bit 63 goes from +40.1 to +35.0 ps, and some bits still have a single
-cell, a few of them LVT. The routed patch is therefore judged for hold at FF on all 64 endpoints.
+cell, a few of them LVT. The routed patch is therefore judged for hold at FF on all 64 endpoints;
+in run 139's lane the worst of them has +44.4 ps (run 140).
 
 Patch in the routed lane
 ------------------------
 
-No tool computes a functional patch, so the script copies the new logic by structure. Release 1.3
+No tool computes a functional patch, so the change copies the new logic by structure. Release 1.3
 is synthesized from the patched RTL with the frozen synthesis settings, and the fan-in cones of
 the 64 normalized-key flip-flops are taken from that netlist. Both cones are bounded by the same 66
 registers (the 64 key bits of the lane input register and the two ``key_type`` bits), and register
 names match between the netlists. In release 1.2's routed lane the cones hold 141 cells (136 from
 synthesis, 5 from repair), and in release 1.3's synthesis 218. Of the 141, the 64 key inverters
 also feed the tuple's copy in the cycle-2 register and stay, so 77 cells are removed. The cone
-holds no clock gate, scan cell or hold buffer. The script adds the new cone in the free sites next
-to the flip-flops, legalizes only the new cells, reroutes the nets whose pins changed, and
-removes and places fill only in the rows of the patch. The new cone needs 21.9 um2 and the
-removed cells free 11.9 um2, against 194 um2 of fill and decap in the windows of the
-normalized-key flip-flops. The 12 LVT cells of the new cone change the lane's Vt mix slightly.
+holds no clock gate, scan cell or hold buffer. The new cone needs 21.9 um2 and the removed cells
+free 11.9 um2, against 194 um2 of fill and decap in the windows of the normalized-key flip-flops.
+The 12 LVT cells of the new cone change the lane's Vt mix slightly.
+
+The change runs in two stages on release 1.2's routed database, each saving a database:
+
+#. The cone is queried from the new netlist (``scripts/eco_cone.py``, which fails unless the 66
+   registers bound it). Its cells are created under new names and joined to the bounding
+   registers' outputs and to the 64 D pins; every cell that then drives nothing is removed.
+   Each new cell starts at the mean place of its neighbours, fill and decap within 3 um and one
+   row of that place are taken out, and the new cells are legalized with every other cell
+   locked and one free site kept on each side of a new cell. The changed nets are routed
+   globally, the patch is repaired (design rules, setup with a 30 ps margin at SS and hold with
+   10 ps at FF; only new cells may change, only the patch's nets be buffered, and the start
+   cells stay locked), and the nets whose pins changed lose their wires and are routed globally
+   again.
+#. The changed nets are routed in detail, antennas are checked, and fill is placed again, which
+   reaches only the patch's rows since every other row is full.
+
+The base flow's last step then writes the final database, DEF, netlist and GDS, and the lane's
+views are written as before.
 
 Frozen items
 ------------
@@ -854,9 +872,10 @@ Frozen items
 Each level of release 1.3 has its own sign-off configuration with release 1.2's locked limits, a
 ``[frozen]`` table and goals of its own. Both configurations name the patched copy's design
 description, so the bench, coverage and mutants of either level run on release 1.3's RTL and
-bench. The start of each ``[frozen]`` table is release 1.2's routed database (``final.odb``),
-while the configuration's layout is the final DEF, since the check refuses to compare a file with
-itself.
+bench. Sign-off reads the router's DEF but not its database (the schema is newer than its
+reader's). The lane's start is therefore release 1.2's routed DEF. The top's DEF is release 1.2's
+unchanged, and the check refuses a start equal to the final layout, so the top's start is
+release 1.2's routed DEF read into an OpenROAD database (``scripts/start_db.tcl``).
 
 .. table:: Frozen plan of release 1.3
 
@@ -891,10 +910,11 @@ Deck check of the patch
 
 Sign-off's deck check splits the lane into 6 x 20 windows of 9.144 x 9.612 um and samples 36 of
 the 120, drawn by a seed. One draw can miss the windows that the patch touches. The old cone lies
-in 5 windows (columns 1 and 2, rows 3, 4 and 7), and the nets that the patch reroutes reach 12
-(columns 1 and 2, rows 2 to 7). The default draw covers 8 of those 12, and about 14 seeds are
-needed to cover them all, about 7.5 minutes each. The lane's sign-off of release 1.3 therefore
-runs further drc draws with other seeds, each with an output folder of its own, until every window
-that the patched DEF changes (cells and rerouted wires) has been checked. They run before the
-lane's whole sign-off run, whose report the top's level check reads, and the record lists the
-seeds and the windows that each covered.
+in 5 windows (columns 1 and 2, rows 3, 4 and 7), and the nets that the patch reroutes were
+expected to reach 12. The router also reroutes neighbouring nets, so the patched DEF differs from
+release 1.2's in 29 windows (columns 1 to 4, rows 0 to 13; ``scripts/eco_windows.py`` takes them
+from the difference of the DEFs). The whole run's own draw covers 17 of them. The lane's sign-off
+of release 1.3 therefore runs further drc draws with seeds 1, 2, 3, 8 and 13, each with an output
+folder of its own and before the lane's whole run, whose report the top's level check reads.
+Together the six draws cover all 29 windows, which ``make eco-windows`` checks, and the record
+lists the windows that each seed covered.

@@ -411,6 +411,17 @@ draw now catches 27 of 30 in the lane and 26 of 30 at the top, two more proved e
 The patched bench fails on release 1.2's RTL in ``keys`` and ``mixed`` and passes the other ten
 runs, which never use key type 2 (run 127, and ``make eco-rtl12-bench`` in CI).
 
+Release 1.3's layout
+--------------------
+
+Release 1.3's own configurations run the patched bench, coverage and mutants again at both levels
+in their whole runs, and gate-level simulation and both equivalence checks on the changed lane's
+netlist. On release 1.3's build ``make eco-signoff-scripts`` runs the scan shift simulation through
+every chain of the changed lane and of the top with it, the four-state reset check on the patched
+RTL, flat timing in both modes at SS and FF, and the layout, overflow, SLVT and Vt mix checks. All
+passed in run 139. CI proves the changed lane's netlist equal to the patched RTL with the
+equivalence checker on every run.
+
 Known gaps
 ==========
 
