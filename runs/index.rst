@@ -1618,8 +1618,119 @@ overflow until a level is routed, and global routing's overflow after. Cells exc
      - 0
      - as run 115
      - as run 115
+   * - 134
+     - 8b27d7f and the change's scripts, working folder
+     - rp_lane_eco
+     - layout change developed on release 1.2's build: cone copied, 77 cells removed, repair inside the patch, incremental route; six failed attempts in record 12
+     - +135.3 (global routes, flow, before padding)
+     - 0
+     - +41.6 (FF, flow)
+     - 3 edges, then 0 with padding
+     - 0
+     - 3,532.7
+     - 20,005
+   * - 135
+     - as 134, before padding
+     - rp_lane_eco
+     - whole sign-off run: every check but the record passes (no row yet); lane cycle 1 +150.2 ps at SS
+     - +57.9
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 3,532.7
+     - 20,004
+   * - 136
+     - as 134, with padding
+     - rp_lane_eco
+     - drc draws with seeds 1 to 6, all PASS, and the window clips of seeds 7 to 14: seeds 1, 2, 3, 8 and 13 with the whole run's draw cover the 29 touched windows
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - as 134
+     - as 134
+   * - 137
+     - as 134
+     - subiaco_rp_eco
+     - frozen and goals checks: start as ``final.odb`` unreadable, as a copy of the DEF refused, as an OpenROAD database of release 1.2's DEF 25 of 25 items
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - as run 115
+     - as run 115
+   * - 138
+     - as 134
+     - subiaco_rp
+     - the top's constraint and exception checks alone, to time CI's longest step; under run 139's load its audit started 6 minutes in, no sooner than in CI; stopped
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - as run 115
+     - as run 115
+   * - 139
+     - 0a15ee0, clean clone; ac6bf58 and f9b935a pulled during release 1.2's top run, before any release 1.3 run
+     - rp_lane
+     - make signoff: release 1.2's lane, whole run, SIGNOFF PASS
+     - +58.1
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 3,522.2
+     - 19,861
+   * - 139
+     - as above
+     - subiaco_rp
+     - make signoff: release 1.2's top, whole run, SIGNOFF PASS
+     - +3.6
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 10,503.6
+     - 68,280
+   * - 139
+     - as above
+     - rp_lane_eco
+     - make signoff: release 1.3's lane, five seeded drc draws and the whole run, SIGNOFF PASS; 221 cells added, 77 removed, 0 moved, 484 nets rerouted
+     - +58.2
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 3,532.8
+     - 20,005
+   * - 139
+     - as above
+     - subiaco_rp_eco
+     - make signoff: release 1.3's top, whole run, SIGNOFF PASS with its frozen table (nothing added, removed, moved or rerouted); every own script of both releases passes, status 0, 142 minutes; flat timing of release 1.3 +3.6 ps at SS, +7.4 ps hold at FF
+     - +3.6
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 10,503.6
+     - 68,280
+   * - 140
+     - run 139's build, scripts/norm_key_timing.tcl
+     - rp_lane_eco
+     - static timing into the 64 normalized-key flip-flops with sign-off's parasitics
+     - +85.0 (lane cycle 1, SS)
+     - 0
+     - +44.4 (FF), +112.8 (SS)
+     - 0
+     - 0
+     - as run 139
+     - as run 139
 
 Records: :doc:`01_first_synthesis`, :doc:`02_first_placement`, :doc:`03_placement_closure`,
 :doc:`04_first_mutants`, :doc:`05_first_route`, :doc:`06_first_full_pass`, :doc:`07_closure`,
 :doc:`08_overflow`, :doc:`09_placement_read_back`, :doc:`10_outline_1_2`,
-:doc:`11_release_1_3_function`.
+:doc:`11_release_1_3_function`,
+:doc:`12_release_1_3_layout`.

@@ -15,6 +15,22 @@ rp_lane,setup_slack_ns,0.058054
 rp_lane,synth_cells,14886
 rp_lane,timed_endpoints,28716
 rp_lane,wire_length_um,162311
+rp_lane_eco,bench_cycles,5517
+rp_lane_eco,bench_latency_cycles,20
+rp_lane_eco,bench_rebalance_cycles,572
+rp_lane_eco,bench_tuples_per_kcycle,8000
+rp_lane_eco,cell_area_um2,3532.76
+rp_lane_eco,core_area_um2,10018
+rp_lane_eco,die_area_um2,10547.1
+rp_lane_eco,excepted_endpoints,0
+rp_lane_eco,exceptions,2
+rp_lane_eco,hold_slack_ns,0.004202
+rp_lane_eco,period_ns,0.9009
+rp_lane_eco,power_mw,90.1097
+rp_lane_eco,setup_slack_ns,0.058202
+rp_lane_eco,synth_cells,14928
+rp_lane_eco,timed_endpoints,28716
+rp_lane_eco,wire_length_um,165132
 subiaco_rp,bench_cycles,5517
 subiaco_rp,bench_latency_cycles,20
 subiaco_rp,bench_rebalance_cycles,572
@@ -33,3 +49,21 @@ subiaco_rp,setup_slack_ns,0.003624
 subiaco_rp,synth_cells,46758
 subiaco_rp,timed_endpoints,65670
 subiaco_rp,wire_length_um,1.09529e+06
+subiaco_rp_eco,bench_cycles,5517
+subiaco_rp_eco,bench_latency_cycles,20
+subiaco_rp_eco,bench_rebalance_cycles,572
+subiaco_rp_eco,bench_tuples_per_kcycle,8000
+subiaco_rp_eco,cell_area_um2,10503.6
+subiaco_rp_eco,core_area_um2,143456
+subiaco_rp_eco,die_area_um2,149320
+subiaco_rp_eco,die_aspect,2
+subiaco_rp_eco,excepted_endpoints,152
+subiaco_rp_eco,exceptions,7
+subiaco_rp_eco,hold_slack_ns,0.012222
+subiaco_rp_eco,max_delays_ns,7.7027
+subiaco_rp_eco,period_ns,0.9009
+subiaco_rp_eco,power_mw,754.228
+subiaco_rp_eco,setup_slack_ns,0.003624
+subiaco_rp_eco,synth_cells,46758
+subiaco_rp_eco,timed_endpoints,65670
+subiaco_rp_eco,wire_length_um,1.09529e+06
