@@ -260,3 +260,37 @@ and top (72 chains, 2,158 cycles), the four-state reset check of the patched RTL
 SLVT on release 1.3's netlists and DEFs, and flat timing in both modes at SS and FF. ``make
 signoff`` ran in 142 minutes on this 15-core machine with 48 GB; during release 1.3's top run the
 machine's memory in use peaked at 22 GB.
+
+CI
+--
+
+Run 141 ran ``sh .ci/run`` on a clean clone of 39bfcd6 with an empty HOME: it passed in 1,880 s
+(31.3 minutes), against 1,829 s in run 133 and the aim of 30 minutes. A first start of the same
+run was stopped a minute in and some of its sessions ran on for a few minutes beside this one.
+The aim is not met. What sets the length:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Step on the longest path
+     - Minutes
+     - Ends at
+   * - Synthesis, the lane's layout, its views, the top's synthesis and layout to ``final.def``
+     - 7.2
+     - 7.2
+   * - The top's layout subset: extraction and timing of both modes at three corners
+     - 4.0
+     - 11.2
+   * - Its constraint and exception audit, one session per mode, single-threaded
+     - 20.0
+     - 31.3
+
+Everything else runs beside these. Release 1.3's new steps (the change on CI's lane at 5.3
+minutes, its exceptions and overflow, the equivalence proof at 5.8 minutes, the early run at 6.5
+minutes) end before the top's layout does, and the benches and mutants now yield the cores to the
+layout (``nice``). The audit alone takes two thirds of the run and starts only once the top is
+routed and timed; run 138 ran the top's constraint and exception checks without the rest of the
+subset, and the audit did not start sooner. Meeting the aim needs either a shorter audit, which is
+the sign-off command's, or the top's layout sooner, and neither was found here without dropping a
+check.

@@ -1728,6 +1728,17 @@ overflow until a level is routed, and global routing's overflow after. Cells exc
      - 0
      - as run 139
      - as run 139
+   * - 141
+     - 39bfcd6, clean clone
+     - both
+     - CI (sh .ci/run, empty HOME) with release 1.3's layout steps, 1,880 s, passed
+     - as run 139
+     - 0
+     - as run 139
+     - 0
+     - 0
+     - as run 139
+     - as run 139
 
 Records: :doc:`01_first_synthesis`, :doc:`02_first_placement`, :doc:`03_placement_closure`,
 :doc:`04_first_mutants`, :doc:`05_first_route`, :doc:`06_first_full_pass`, :doc:`07_closure`,
