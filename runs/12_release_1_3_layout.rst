@@ -1,5 +1,5 @@
-Runs 134 to 141: release 1.3's layout change and its sign-off
-=============================================================
+Runs 134 to 143: release 1.3's layout change, sign-off, release and hand-off
+===========================================================================
 
 Release 1.3 changes the binary64 key map in lane cycle 1 (Subiaco-RP specification, Key
 normalization and Release 1.3 engineering change). Runs 119 to 133 specified and tested it as
@@ -294,3 +294,14 @@ routed and timed; run 138 ran the top's constraint and exception checks without 
 subset, and the audit did not start sooner. Meeting the aim needs either a shorter audit, which is
 the sign-off command's, or the top's layout sooner, and neither was found here without dropping a
 check.
+
+Release and hand-off
+--------------------
+
+Run 142 ran ``make release`` at 39bfcd6 on run 139's build: release 1.3's configurations with
+``--release``, the lane and then the top, both SIGNOFF PASS, in 58 minutes. Run 143 ran
+``make handoff`` on the same build beside it: release 1.3's GDS, LEF, Liberty and SPEF at each
+corner, netlists, standalone constraints per mode, pin tables and Vt mix of both levels under
+``build/handoff``, with a manifest that names both whole runs of release 1.3 as PASS. The
+standalone constraints give sign-off's port slacks exactly at SS and FF in both modes
+(``runs/excerpts/handoff_1_3.txt``).

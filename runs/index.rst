@@ -1739,6 +1739,28 @@ overflow until a level is routed, and global routing's overflow after. Cells exc
      - 0
      - as run 139
      - as run 139
+   * - 142
+     - 39bfcd6 (run 139's build)
+     - both
+     - make release: release 1.3's release runs, SIGNOFF PASS at both levels, 58 minutes
+     - as run 139
+     - 0
+     - as run 139
+     - as run 139
+     - 0
+     - as run 139
+     - as run 139
+   * - 143
+     - 39bfcd6 (run 139's build)
+     - both
+     - make handoff of release 1.3: views, package and manifest (both whole runs PASS); the standalone constraints' port slacks equal sign-off's, 873 s
+     - as run 139
+     - 0
+     - as run 139
+     - as run 139
+     - 0
+     - as run 139
+     - as run 139
 
 Records: :doc:`01_first_synthesis`, :doc:`02_first_placement`, :doc:`03_placement_closure`,
 :doc:`04_first_mutants`, :doc:`05_first_route`, :doc:`06_first_full_pass`, :doc:`07_closure`,
