@@ -1,5 +1,5 @@
 Runs 134 to 143: release 1.3's layout change, sign-off, release and hand-off
-===========================================================================
+============================================================================
 
 Release 1.3 changes the binary64 key map in lane cycle 1 (Subiaco-RP specification, Key
 normalization and Release 1.3 engineering change). Runs 119 to 133 specified and tested it as
