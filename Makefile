@@ -1,12 +1,11 @@
 # Subiaco-RP: build, checks and sign-off of both levels
 #
 # make test      what continuous integration runs, its steps side by side
-# make signoff   every level of both releases from a clean checkout to GDS, the whole sign-off runs
-#                and own scripts
-# make release   the release runs of sign-off on release 1.3 of the same build (release-1.2: 1.2's)
+# make signoff   both levels from a clean checkout to GDS, the whole sign-off runs and own scripts
+# make release   the release runs of sign-off on the same build
 # make place     synthesis and placement of the lane, then of the top
 # make final     both levels routed, with DEF, GDS and netlist under build/LEVEL/layout
-# make handoff   views, netlists, GDS, constraints, pin tables and Vt mix of both levels (release 1.3)
+# make handoff   views, netlists, GDS, constraints, pin tables and Vt mix of both levels
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := test
@@ -23,13 +22,11 @@ include tools/layout.mk
 include tools/reset_check.mk
 include tools/scan_shift.mk
 include scripts/flat_timing.mk
-include scripts/eco.mk
-include tools/eco_layout.mk
 include tools/saturation.mk
 include tools/handoff.mk scripts/handoff.mk
 
-.PHONY: test ci eco-ci model-test cases-check bench early signoff-layout flat-timing-ci checks equiv-last \
-	vt-mix-final handoff handoff-1.2 signoff release release-1.2 signoff-whole signoff-scripts measures
+.PHONY: test ci model-test cases-check bench early signoff-layout flat-timing-ci checks equiv-last \
+	vt-mix-final handoff signoff release signoff-whole signoff-scripts measures
 
 # Continuous integration. Steps run side by side at pinned thread counts: the sign-off bench of
 # each level at SIGNOFF_CORES, the layout flow at LAYOUT_THREADS, later the layout subsets and
@@ -39,23 +36,7 @@ test:
 	$(MAKE) --no-print-directory -j$(CI_JOBS) --output-sync=target ci
 
 ci: bench-subiaco_rp bench-rp_lane final model-test cases-check signoff-layout flat-timing-ci early \
-	checks equiv-last vt-mix-final check-overflow check-overflow-bad eco-ci
-
-# Release 1.3 on the patched copy: model, vectors, bench of both levels, the patched bench on
-# release 1.2's RTL, which must fail, and the patched saturation run
-eco-ci: eco-bench-subiaco_rp eco-bench-rp_lane eco-rtl12-bench eco-model-test eco-cases-check eco-rtl12-bench-bad \
-	eco-saturation-check eco-saturation-check-bad eco-layout-ci
-
-# Release 1.3's layout change on the lane that CI routes: the change, its removed cells against the
-# lane's [frozen] table, equivalence of its netlist with the patched RTL, and sign-off's early checks
-.PHONY: eco-layout-ci equiv-eco-last early-rp_lane_eco
-eco-layout-ci: eco-except-check eco-check-overflow equiv-eco-last early-rp_lane_eco
-
-equiv-eco-last: build/rp_lane_eco/layout/final.def
-	$(MAKE) --no-print-directory equiv-rp_lane_eco NETLIST=build/rp_lane_eco/layout/final.v
-
-early-rp_lane_eco: build/rp_lane_eco/layout/final.def
-	$(SIGNOFF) run signoff/rp_lane_eco.toml --early build/rp_lane_eco/layout/final.def --out build/signoff/rp_lane_eco.early
+	checks equiv-last vt-mix-final check-overflow check-overflow-bad
 
 # Reference model and the vectors it writes
 model-test:
@@ -165,45 +146,26 @@ measures: build/rp_lane/placed.def $(LANE_FINAL) $(TOP_FINAL)
 		python3 scripts/clock_measures.py $(foreach level,$(LEVELS),$(foreach corner,WC BC,\
 			$(level)=build/$(level)/reports/route_$(corner).rpt)); } | tee build/signoff/measures.txt
 
-# Sign-off of one build: release 1.2's levels to GDS, the top's repair stages and the lane's views
-# included, release 1.3's change on them (make eco-build), the whole sign-off runs of release 1.2
-# (the lane and then the top) beside release 1.3's deck-check draws of the lane, then release
-# 1.3's whole runs, and the project's own scripts on both releases. The runs write their figures
-# into runs/signoff.csv, which is then committed. Only a last line of SIGNOFF PASS passes a
-# configuration. Outside CI.
+# Sign-off of one build: both levels to GDS, the top's repair stages and the lane's views
+# included, the whole sign-off run of the lane and then of the top, and the project's own scripts.
+# The runs write their figures into runs/signoff.csv, which is then committed. Only a last line
+# of SIGNOFF PASS passes a level. Outside CI.
 SIGNOFF_WHOLE_CORES ?= 8
 signoff:
 	$(MAKE) --no-print-directory final views-rp_lane
-	$(MAKE) --no-print-directory eco-build
-	$(MAKE) --no-print-directory -j2 signoff-base-runs
-	$(MAKE) --no-print-directory signoff-whole SIGNOFF_LEVELS="$(ECO_LEVELS)" SIGNOFF_RUN_FLAGS=--record
-	$(MAKE) --no-print-directory signoff-scripts
-	$(MAKE) --no-print-directory eco-signoff-scripts
-
-.PHONY: signoff-base-runs signoff-base-whole
-signoff-base-runs: signoff-base-whole eco-drc-draws
-signoff-base-whole:
 	$(MAKE) --no-print-directory signoff-whole SIGNOFF_RUN_FLAGS=--record
+	$(MAKE) --no-print-directory signoff-scripts
 
-# Release runs of release 1.3's build, once runs/signoff.csv holds its figures: nothing may be open
+# Release runs of the same build, once runs/signoff.csv holds its figures: nothing may be open
 release:
-	$(MAKE) --no-print-directory final views-rp_lane
-	$(MAKE) --no-print-directory eco-build
-	$(MAKE) --no-print-directory signoff-whole SIGNOFF_LEVELS="$(ECO_LEVELS)" SIGNOFF_SUFFIX=.release \
-		SIGNOFF_RUN_FLAGS=--release
-
-# Release runs of release 1.2's configurations on the same build
-release-1.2:
 	$(MAKE) --no-print-directory final views-rp_lane
 	$(MAKE) --no-print-directory signoff-whole SIGNOFF_SUFFIX=.release SIGNOFF_RUN_FLAGS=--release
 
-# Whole runs of the levels in SIGNOFF_LEVELS, the lane first; the record run writes into
-# build/signoff/LEVEL
+# Whole runs of both levels, the lane first; the record run writes into build/signoff/LEVEL
 SIGNOFF_SUFFIX ?=
-SIGNOFF_LEVELS ?= $(LEVELS)
 signoff-whole:
 	@mkdir -p build/signoff
-	set -o pipefail; $(foreach level,$(SIGNOFF_LEVELS),\
+	set -o pipefail; $(foreach level,$(LEVELS),\
 		$(SIGNOFF) run signoff/$(level).toml -j $(SIGNOFF_WHOLE_CORES) $(SIGNOFF_RUN_FLAGS) \
 			--out build/signoff/$(level)$(SIGNOFF_SUFFIX) 2>&1 | tee build/signoff/$(level)$(SIGNOFF_SUFFIX).log && \
 		tail -1 build/signoff/$(level)$(SIGNOFF_SUFFIX).log | grep -q '^SIGNOFF PASS ' &&) true
@@ -217,12 +179,5 @@ signoff-scripts: reset-check reset-check-bad saturation-check saturation-check-b
 	$(MAKE) --no-print-directory flat-timing-bad
 	$(MAKE) --no-print-directory vt-mix-final
 
-# Hand-off of release 1.3 under build/handoff, with its manifest, and the test of its constraints,
-# from release 1.3's whole runs; handoff-1.2 makes release 1.2's from its own
-handoff: eco-build
-	$(MAKE) --no-print-directory handoff-package handoff-sdc-check HANDOFF_TOP_FLOW=subiaco_rp_eco \
-		HANDOFF_BUILD_rp_lane=build/rp_lane_eco HANDOFF_BUILD_subiaco_rp=build/subiaco_rp_eco \
-		HANDOFF_LANE_VIEWS=$(CURDIR)/build/rp_lane_eco/views HANDOFF_VT_MIX_CHECK=eco-vt-mix-report-check \
-		HANDOFF_SIGNOFF_rp_lane=$(CURDIR)/build/signoff/rp_lane_eco HANDOFF_SIGNOFF_subiaco_rp=$(CURDIR)/build/signoff/subiaco_rp_eco
-
-handoff-1.2: views-rp_lane final-subiaco_rp handoff-package handoff-sdc-check
+# Hand-off under build/handoff, with its manifest, and the test of its constraints
+handoff: views-rp_lane final-subiaco_rp handoff-package handoff-sdc-check

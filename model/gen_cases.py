@@ -49,7 +49,9 @@ def special_keys(key_type):
                 0x0010000000000000, 0x8010000000000000, 0x0000000000000001, 0x8000000000000001,
                 0x000FFFFFFFFFFFFF, 0x800FFFFFFFFFFFFF, float_bits(1.0), float_bits(-1.0),
                 float_bits(0.5), float_bits(-0.5), float_bits(2.0), float_bits(-2.0),
-                float_bits(1e300), float_bits(-1e300)]
+                float_bits(1e300), float_bits(-1e300),
+                0x7FF4000000000000, 0xFFF4000000000000, 0x7FF8000000000001, 0xFFFC00000000ABCD,
+                0x7FF0000000000002, 0xFFF7FFFFFFFFFFFF, 0x8000000000000002, 0x0000000000000002]
     return [string_key(text) for text in (
         b"", b"a", b"ab", b"abc", b"abd", b"abcdefgh", b"b", b"\x01", b"\x00\x01", b"\x00" * 7 + b"\x01",
         b"\xff" * 8, b"\xff", b"\x7f", b"\x80", b"A", b"Z", b"zzzzzzzz", b"\x00\xff")]

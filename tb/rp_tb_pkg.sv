@@ -68,27 +68,96 @@ package rp_tb_pkg;
   localparam longint unsigned COUNT_MAX = 64'hFFFF_FFFF;
   localparam longint unsigned STAT_MAX = 64'h0000_FFFF_FFFF_FFFF;
 
+  // Binary64 images. Both zeros share one image and so does every NaN, so no key has an image
+  // outside minus infinity to the largest negative denormal, plus zero to plus infinity, and the NaN.
+  localparam logic [63:0] QUIET_NAN = 64'h7FF8_0000_0000_0000;
+  localparam logic [63:0] IMAGE_MINUS_INFINITY = 64'h000F_FFFF_FFFF_FFFF;
+  localparam logic [63:0] IMAGE_MINUS_DENORMAL = 64'h7FFF_FFFF_FFFF_FFFE;
+  localparam logic [63:0] IMAGE_ZERO = 64'h8000_0000_0000_0000;
+  localparam logic [63:0] IMAGE_PLUS_INFINITY = 64'hFFF0_0000_0000_0000;
+  localparam logic [63:0] IMAGE_NAN = 64'hFFF8_0000_0000_0000;
+
+  function automatic bit float_zero(logic [63:0] key);
+    return key[62:0] == '0;
+  endfunction
+
+  function automatic bit float_nan(logic [63:0] key);
+    return key[62:52] == '1 && key[51:0] != '0;
+  endfunction
+
+  // Binary64 keys that compare equal and so share an image: both zeros, or two NaNs
+  function automatic bit float_equal(logic [63:0] a, logic [63:0] b);
+    return (float_zero(a) && float_zero(b)) || (float_nan(a) && float_nan(b));
+  endfunction
+
+  function automatic bit float_image(logic [63:0] value);
+    if (value == IMAGE_NAN) return 1;
+    return (value >= IMAGE_MINUS_INFINITY && value <= IMAGE_MINUS_DENORMAL) ||
+           (value >= IMAGE_ZERO && value <= IMAGE_PLUS_INFINITY);
+  endfunction
+
+  // Least image at or above the value that a key has
+  function automatic bit float_image_up(logic [63:0] value, output logic [63:0] image);
+    image = value;
+    if (value <= IMAGE_MINUS_INFINITY) image = IMAGE_MINUS_INFINITY;
+    else if (value <= IMAGE_MINUS_DENORMAL) image = value;
+    else if (value <= IMAGE_ZERO) image = IMAGE_ZERO;
+    else if (value <= IMAGE_PLUS_INFINITY) image = value;
+    else if (value <= IMAGE_NAN) image = IMAGE_NAN;
+    else return 0;
+    return 1;
+  endfunction
+
+  // Greatest image at or below the value that a key has
+  function automatic bit float_image_down(logic [63:0] value, output logic [63:0] image);
+    image = value;
+    if (value >= IMAGE_NAN) image = IMAGE_NAN;
+    else if (value >= IMAGE_PLUS_INFINITY) image = IMAGE_PLUS_INFINITY;
+    else if (value >= IMAGE_ZERO) image = value;
+    else if (value >= IMAGE_MINUS_DENORMAL) image = IMAGE_MINUS_DENORMAL;
+    else if (value >= IMAGE_MINUS_INFINITY) image = value;
+    else return 0;
+    return 1;
+  endfunction
+
   // Key functions
   function automatic logic [63:0] normalize(logic [63:0] key, int key_type);
     logic [63:0] value;
+    logic [63:0] float_key;
+    float_key = key;
+    if (float_nan(key)) float_key = QUIET_NAN;
+    else if (float_zero(key)) float_key = '0;
     case (key_type)
       1: value = key ^ 64'h8000_0000_0000_0000;
-      2: value = key[63] ? ~key : key ^ 64'h8000_0000_0000_0000;
+      2: value = float_key[63] ? ~float_key : float_key ^ 64'h8000_0000_0000_0000;
       3: value = {key[7:0], key[15:8], key[23:16], key[31:24], key[39:32], key[47:40], key[55:48], key[63:56]};
       default: value = key;
     endcase
     return value;
   endfunction
 
+  // A binary64 image that no key has gives x, so callers check float_image or use key_near
   function automatic logic [63:0] denormalize(logic [63:0] value, int key_type);
     logic [63:0] key;
     case (key_type)
       1: key = value ^ 64'h8000_0000_0000_0000;
-      2: key = value[63] ? value ^ 64'h8000_0000_0000_0000 : ~value;
+      2: key = !float_image(value) ? 'x : value[63] ? value ^ 64'h8000_0000_0000_0000 : ~value;
       3: key = {value[7:0], value[15:8], value[23:16], value[31:24], value[39:32], value[47:40], value[55:48], value[63:56]};
       default: key = value;
     endcase
     return key;
+  endfunction
+
+  // Key of the value, or for binary64 of the nearest image on the given side that a key has.
+  // Returns 0 where no key is left on that side.
+  function automatic bit key_near(logic [63:0] value, int key_type, bit upward, output logic [63:0] key);
+    logic [63:0] image;
+    bit found;
+    image = value;
+    found = 1;
+    if (key_type == 2) found = upward ? float_image_up(value, image) : float_image_down(value, image);
+    key = denormalize(image, key_type);
+    return found;
   endfunction
 
   function automatic int heap_index(int level, int node);
@@ -208,6 +277,12 @@ package rp_tb_pkg;
   // statistics, a swap split by the partitions that every lane put out.
   class rp_reference;
     int key_type;
+    // Key type changes by tin edge: tuples up to change_from take the old type and tuples after
+    // change_to the new one. Tuples between may take either, so they must take one leaf under both.
+    longint change_from [$];
+    longint change_to [$];
+    int change_old [$];
+    int change_new [$];
     logic [63:0] splitters [SPLITTERS];
     logic [15:0] tables [2][LEAVES];
     bit count_sel;
@@ -246,6 +321,10 @@ package rp_tb_pkg;
 
     function void reset();
       key_type = 0;
+      change_from.delete();
+      change_to.delete();
+      change_old.delete();
+      change_new.delete();
       for (int i = 0; i < SPLITTERS; i++) splitters[i] = uniform_splitter(i);
       for (int i = 0; i < LEAVES; i++) begin
         tables[0][i] = uniform_entry(i);
@@ -276,10 +355,40 @@ package rp_tb_pkg;
       epoch_cut_cycle.delete();
     endfunction
 
+    function void change_type(int new_type, longint from, longint to);
+      change_from.push_back(from);
+      change_to.push_back(to);
+      change_old.push_back(key_type);
+      change_new.push_back(new_type);
+      key_type = new_type;
+    endfunction
+
+    // Key type of a tuple by its tin edge; other is the old type inside a change, else -1
+    function int type_at(longint in_cycle, output int other);
+      other = -1;
+      for (int c = change_from.size() - 1; c >= 0; c--) begin
+        if (in_cycle > change_to[c]) return change_new[c];
+        if (in_cycle > change_from[c]) begin
+          other = change_old[c];
+          return change_new[c];
+        end
+      end
+      return (change_old.size() > 0) ? change_old[0] : key_type;
+    endfunction
+
+    function int leaf_of_tuple(tuple_t t);
+      int other;
+      return leaf_of_type(t.key, type_at(t.in_cycle, other));
+    endfunction
+
     function int leaf_of(logic [63:0] key);
+      return leaf_of_type(key, key_type);
+    endfunction
+
+    function int leaf_of_type(logic [63:0] key, int kt);
       logic [63:0] value;
       int node;
-      value = normalize(key, key_type);
+      value = normalize(key, kt);
       node = 0;
       for (int level = 0; level < 9; level++) begin
         node = 2 * node + ((value >= splitters[heap_index(level, node)]) ? 1 : 0);
@@ -287,14 +396,16 @@ package rp_tb_pkg;
       return node;
     endfunction
 
-    // A key of the given leaf under the current splitters and key type, or x where the leaf is empty
-    function logic [63:0] key_in_leaf(int leaf, longint unsigned noise);
+    // A key of the given leaf under the current splitters and key type. Returns 0 where the leaf
+    // is empty, for binary64 also where it holds only images that no key has.
+    function bit key_in_leaf(int leaf, longint unsigned noise, output logic [63:0] key);
       logic [63:0] low;
       logic [63:0] high;
       logic [63:0] splitter;
       logic [63:0] value;
       int node;
       bit right;
+      key = 'x;
       low = '0;
       high = '1;
       node = 0;
@@ -304,15 +415,21 @@ package rp_tb_pkg;
         if (right) begin
           if (splitter > low) low = splitter;
         end else begin
-          if (splitter == 0) return 'x;
+          if (splitter == 0) return 0;
           if (splitter - 1 < high) high = splitter - 1;
         end
         node = 2 * node + int'(right);
       end
-      if (low > high) return 'x;
+      if (key_type == 2) begin
+        if (!float_image_up(low, low) || !float_image_down(high, high)) return 0;
+      end
+      if (low > high) return 0;
       if (high - low == '1) value = noise;
       else value = low + (noise % (high - low + 1));
-      return denormalize(value, key_type);
+      // Inside the range, an image that no key has moves up to the next one, which is in range too
+      if (key_type == 2) void'(float_image_up(value, value));
+      key = denormalize(value, key_type);
+      return 1;
     endfunction
 
     // Rebalancer cut, by division
@@ -346,10 +463,17 @@ package rp_tb_pkg;
     function void send(int lane, int index, bit tsel);
       tuple_t t;
       int leaf;
+      int kt;
+      int other;
       logic [15:0] entry;
       logic [4:0] part;
       t = tuples[lane][index];
-      leaf = leaf_of(t.key);
+      kt = type_at(t.in_cycle, other);
+      leaf = leaf_of_type(t.key, kt);
+      if (other >= 0 && leaf_of_type(t.key, other) != leaf) begin
+        fail($sformatf("lane %0d tuple %0d (in %0d) key %h entered while the key type changed from %0d to %0d, and takes leaf %0d under the one and %0d under the other",
+                       lane, index, t.in_cycle, t.key, other, kt, leaf_of_type(t.key, other), leaf));
+      end
       if (counts[lane][count_sel][leaf] < COUNT_MAX) counts[lane][count_sel][leaf]++;
       if (clear_pending[lane]) offsets[lane] = '0;
       clear_pending[lane] = 0;
@@ -373,7 +497,7 @@ package rp_tb_pkg;
       work = offsets[lane];
       clear = clear_pending[lane];
       for (int i = from; i < to; i++) begin
-        leaf = leaf_of(tuples[lane][i].key);
+        leaf = leaf_of_tuple(tuples[lane][i]);
         if (i == cut) clear = 1;
         if (clear) work = '0;
         clear = 0;
@@ -600,9 +724,12 @@ package rp_tb_pkg;
       int cut [LANES];
       longint best_cycle;
       int best_cover;
+      int best_clean;
       int covering;
+      int clean_covering;
       longint edge_cycle;
       bit covered;
+      bit clean;
       bit ok;
 
       ok = 1;
@@ -627,23 +754,33 @@ package rp_tb_pkg;
         return;
       end
 
-      // One edge that fits the most lanes, tried at every start and end of a lane's interval
+      // One edge that fits the most lanes that waited nowhere at the split, then the most lanes,
+      // tried at every start and end of a lane's interval. Lanes that waited may split off the
+      // edge and must not outvote the others.
       best_cycle = -1;
       best_cover = -1;
+      best_clean = -1;
       for (int j = 0; j < LANES; j++) begin
         for (int c = 0; c < candidates[j].size(); c++) begin
           for (int side = 0; side < 2; side++) begin
             edge_cycle = side ? boundary_high(j, candidates[j][c]) : boundary_low(j, candidates[j][c]);
             if (edge_cycle > 64'sd100000000000 || edge_cycle < 0) continue;
             covering = 0;
+            clean_covering = 0;
             for (int m = 0; m < LANES; m++) begin
               covered = 0;
+              clean = 0;
               for (int d = 0; d < candidates[m].size(); d++) begin
-                if (boundary_low(m, candidates[m][d]) <= edge_cycle && edge_cycle <= boundary_high(m, candidates[m][d])) covered = 1;
+                if (boundary_low(m, candidates[m][d]) <= edge_cycle && edge_cycle <= boundary_high(m, candidates[m][d])) begin
+                  covered = 1;
+                  if (clean_at(m, candidates[m][d] - 1) && clean_at(m, candidates[m][d])) clean = 1;
+                end
               end
               if (covered) covering++;
+              if (clean) clean_covering++;
             end
-            if (covering > best_cover) begin
+            if (clean_covering > best_clean || (clean_covering == best_clean && covering > best_cover)) begin
+              best_clean = clean_covering;
               best_cover = covering;
               best_cycle = edge_cycle;
             end
@@ -724,7 +861,7 @@ package rp_tb_pkg;
       work = offsets[lane];
       clear = clear_pending[lane];
       for (int i = from; i <= index; i++) begin
-        leaf = leaf_of(tuples[lane][i].key);
+        leaf = leaf_of_tuple(tuples[lane][i]);
         if (i == cut) clear = 1;
         if (clear) work = '0;
         clear = 0;

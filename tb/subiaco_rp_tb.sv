@@ -1,4 +1,8 @@
 // Self-checking top-level testbench of subiaco_rp
+`ifndef CASE_DIR
+`define CASE_DIR "tests/cases/"
+`endif
+
 module subiaco_rp_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -147,6 +151,8 @@ module subiaco_rp_tb;
   longint hold_to [N];
   bit monitor_on;
   bit driving;
+  bit shared_only;
+  int shared_types [2];
 
   initial begin
     tin_valid = '0;
@@ -155,6 +161,8 @@ module subiaco_rp_tb;
     tout_ready = '0;
     monitor_on = 0;
     driving = 0;
+    shared_only = 0;
+    shared_types = '{0, 0};
     for (int j = 0; j < N; j++) begin
       valid_percent[j] = 0;
       valid_period[j] = 0;
@@ -185,7 +193,7 @@ module subiaco_rp_tb;
       end else if (!tin_valid[j] || tin_ready[j]) begin
         if (key_queue[j].size() > 0 && valid_at(j, cycle + 1)) begin
           tin_valid[j] <= 1;
-          tin_key[64*j +: 64] <= key_queue[j].pop_front();
+          tin_key[64*j +: 64] <= shared_only ? shared_key(shared_types[0], shared_types[1]) : key_queue[j].pop_front();
           tin_rid[64*j +: 64] <= rng.next64();
         end else begin
           tin_valid[j] <= 0;
@@ -1127,7 +1135,7 @@ module subiaco_rp_tb;
     write_ctrl(1, key_type);
     wait_clk(20);
     write_ctrl(0, key_type);
-    ref_model.key_type = key_type;
+    ref_model.change_type(key_type, cycle, cycle);
   endtask
 
   int split_refused;
@@ -1162,8 +1170,58 @@ module subiaco_rp_tb;
   // Key makers
   function automatic logic [63:0] key_for_leaf(int leaf);
     logic [63:0] key;
-    key = ref_model.key_in_leaf(leaf, rng.next64());
-    if ($isunknown(key)) fail($sformatf("leaf %0d is empty under the splitters", leaf));
+    if (!ref_model.key_in_leaf(leaf, rng.next64(), key)) fail($sformatf("leaf %0d is empty under the splitters", leaf));
+    return key;
+  endfunction
+
+  // Binary64 keys, weighted to the classes that share an image and to their neighbours
+  function automatic logic [63:0] float_key();
+    logic sign;
+    logic [10:0] exponent;
+    logic [51:0] fraction;
+    int pick;
+    sign = rng.chance(50);
+    fraction = 52'(rng.next64());
+    pick = rng.below(100);
+
+    // Zeros and infinities
+    if (pick < 8) return {sign, 63'b0};
+    if (pick < 12) return {sign, 11'h7FF, 52'b0};
+
+    // NaNs, quiet and signalling
+    if (pick < 32) begin
+      case (rng.below(6))
+        0: fraction = 52'd1 << rng.below(8);
+        1: fraction = 52'd1 << (44 + rng.below(8));
+        2: fraction = 52'd1 << rng.below(52);
+        3: fraction = {1'b0, fraction[50:0]};
+        4: fraction = {1'b1, fraction[50:0]};
+        default: fraction = rng.chance(50) ? {52{1'b1}} : {1'b1, 51'b0};
+      endcase
+      if (fraction == '0) fraction = 52'd1;
+      return {sign, 11'h7FF, fraction};
+    end
+
+    // Denormals, largest finite values, one bit set, exponent one below all ones
+    if (pick < 42) return {sign, 11'h000, (fraction == '0 || rng.chance(20)) ? (rng.chance(50) ? 52'd1 : {52{1'b1}}) : fraction};
+    if (pick < 48) return {sign, 11'h7FE, rng.chance(50) ? {52{1'b1}} : fraction};
+    if (pick < 54) return {sign, 63'd1 << rng.below(63)};
+    if (pick < 58) return {sign, 11'h7FF & ~(11'd1 << rng.below(11)), fraction};
+
+    // Ordinary values
+    exponent = 11'(1 + rng.below(2046));
+    return {sign, exponent, fraction};
+  endfunction
+
+  // A key that takes one leaf under both key types, for tuples around a key type change in
+  // traffic, since the type that they take is free
+  function automatic logic [63:0] shared_key(int type_a, int type_b);
+    logic [63:0] key;
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      key = rng.chance(50) ? float_key() : rng.next64();
+      if (ref_model.leaf_of_type(key, type_a) == ref_model.leaf_of_type(key, type_b)) return key;
+    end
+    fail($sformatf("no key takes one leaf under key types %0d and %0d", type_a, type_b));
     return key;
   endfunction
 
@@ -1191,10 +1249,23 @@ module subiaco_rp_tb;
     call(CALL_PROBE_MAP);
   endtask
 
+  // A binary64 leaf that holds only images that no key has gets no tuple
   task automatic probe_map_body();
+    logic [63:0] key;
+    int empty;
+    empty = 0;
     for (int j = 0; j < N; j++) begin
-      for (int i = 0; i < LEAVES; i++) key_queue[j].push_back(key_for_leaf((i + 64 * j) % LEAVES));
+      for (int i = 0; i < LEAVES; i++) begin
+        if (ref_model.key_type != 2) begin
+          key_queue[j].push_back(key_for_leaf((i + 64 * j) % LEAVES));
+        end else if (ref_model.key_in_leaf((i + 64 * j) % LEAVES, rng.next64(), key)) begin
+          key_queue[j].push_back(key);
+        end else begin
+          empty++;
+        end
+      end
     end
+    if (empty > 0) $display("NOTE %s: %0d leaves hold no binary64 key", test_name, empty / N);
     start_traffic(100);
     run_until_sent();
   endtask
@@ -1215,7 +1286,7 @@ module subiaco_rp_tb;
   task automatic load_cases(string name, int lines, ref logic [63:0] memory [$]);
     logic [63:0] words [0:4095];
     for (int i = 0; i < lines; i++) words[i] = 'x;
-    $readmemh({"tests/cases/", name}, words, 0, lines - 1);
+    $readmemh({`CASE_DIR, name}, words, 0, lines - 1);
     memory.delete();
     for (int i = 0; i < lines; i++) begin
       if ($isunknown(words[i])) begin

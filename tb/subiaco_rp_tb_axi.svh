@@ -416,16 +416,23 @@
   localparam int STATUS_LAG = PAUSE_ROUND_TRIP;
 
   // CTRL sets pause at full rate with twelve SPLIT_DATA_HI writes behind it, index 511, while one
-  // tuple enters the given lane delay cycles after the script starts. A write whose effect edge
-  // finds the tuple inside the lane for the whole status lag must get SLVERR, and one after the tuple
-  // has left and the status has caught up must get OKAY. Returns the writes that fell in the first
-  // window.
+  // tuple enters the given lane delay cycles after the script starts. Twelve STATUS reads sample
+  // the allowed bit between the writes. From PAUSE_ROUND_TRIP on, the status counts every tuple
+  // that the lanes took before the pause, and a paused lane takes no more. So a write or read with
+  // the tuple still inside the lane must find writes refused, and once allowed they stay allowed.
+  // A sample after the tuple has left and the status has caught up must find them allowed. Returns
+  // the writes that fell while the tuple was inside.
   task automatic paused_tuple_trial(int lane, int delay, output int refused_inside);
     logic [31:0] ctrl;
     longint pause_edge;
     longint in_edge;
     longint out_edge;
     longint e;
+    longint first_allowed;
+    longint sample_edge [$];
+    bit sample_allowed [$];
+    bit sample_write [$];
+    logic [31:0] status;
     bit through;
     int position;
     string way;
@@ -434,6 +441,7 @@
     script_clear();
     script_write(REG_CTRL, ctrl, 0, 0);
     for (int i = 0; i < 12; i++) script_write(REG_SPLIT_DATA_HI, 32'h0, 1, 1);
+    for (int i = 0; i < 12; i++) script_read(REG_STATUS, 3);
     position = ref_model.tuples[lane].size();
     fork
       script_run($sformatf("paused tuple, lane %0d delay %0d", lane, delay));
@@ -454,25 +462,56 @@
     through = out_edge - in_edge == TUPLE_LATENCY;
     if (script_writes[0].resp !== RESP_OKAY) fail($sformatf("paused tuple: CTRL write answered %b", script_writes[0].resp));
 
-    // Inside the lane from the edge after its tin handshake up to the lane's output handshake
+    // Samples of the allowed state: the splitter writes, then the STATUS reads
     for (int i = 1; i < script_writes.size(); i++) begin
-      e = script_writes[i].b_edge;
+      sample_edge.push_back(script_writes[i].b_edge);
+      sample_allowed.push_back(script_writes[i].resp === RESP_OKAY);
+      sample_write.push_back(1);
       if (script_writes[i].resp === RESP_SLVERR) split_refused++;
+      if (script_writes[i].resp !== RESP_OKAY && script_writes[i].resp !== RESP_SLVERR) begin
+        fail($sformatf("paused tuple, lane %0d: splitter write answered %b", lane, script_writes[i].resp));
+      end
+    end
+    foreach (script_reads[i]) begin
+      e = script_reads[i].r_edge;
+      status = script_reads[i].data;
+      sample_edge.push_back(e);
+      sample_allowed.push_back(status[STATUS_SPLIT_ALLOWED]);
+      sample_write.push_back(0);
+      if (script_reads[i].resp !== RESP_OKAY ||
+          (e - pause_edge >= PAUSE_ROUND_TRIP && status[STATUS_PAUSED_EMPTY] !== status[STATUS_SPLIT_ALLOWED])) begin
+        fail($sformatf("paused tuple, lane %0d: STATUS at %0d answered %b data %h", lane, e, script_reads[i].resp, status));
+      end
+    end
+
+    // Inside the lane from the edge after its tin handshake up to the lane's output handshake
+    first_allowed = -1;
+    foreach (sample_edge[i]) begin
+      e = sample_edge[i];
       if (e - pause_edge < PAUSE_ROUND_TRIP) begin
-        if (script_writes[i].resp !== RESP_SLVERR) begin
-          fail($sformatf("paused tuple, lane %0d: splitter write %0d cycles after CTRL answered %b", lane, e - pause_edge, script_writes[i].resp));
+        if (sample_allowed[i]) begin
+          fail($sformatf("paused tuple, lane %0d: splitter writes allowed %0d cycles after CTRL", lane, e - pause_edge));
         end
-      end else if (through && e - STATUS_LAG >= in_edge + 2 && e <= out_edge - 2) begin
-        refused_inside++;
-        if (script_writes[i].resp !== RESP_SLVERR) begin
-          fail($sformatf("paused tuple, lane %0d: splitter write at %0d answered %b with a tuple inside the lane from %0d to %0d",
-                         lane, e, script_writes[i].resp, in_edge + 1, out_edge - 1));
+      end else if (through && e >= in_edge + 1 && e <= out_edge - 2) begin
+        if (sample_write[i]) refused_inside++;
+        if (sample_allowed[i]) begin
+          fail($sformatf("paused tuple, lane %0d: splitter writes allowed at %0d with a tuple inside the lane from %0d to %0d",
+                         lane, e, in_edge + 1, out_edge - 1));
         end
       end else if (!through || e - STATUS_LAG >= out_edge - 1) begin
-        if (script_writes[i].resp !== RESP_OKAY) begin
-          fail($sformatf("paused tuple, lane %0d: splitter write at %0d answered %b, the lane empty since %0d", lane, e,
-                         script_writes[i].resp, through ? out_edge - 1 : pause_edge));
+        if (!sample_allowed[i]) begin
+          fail($sformatf("paused tuple, lane %0d: splitter writes refused at %0d, the lane empty since %0d", lane, e,
+                         through ? out_edge - 1 : pause_edge));
         end
+      end
+      if (sample_allowed[i] && e - pause_edge >= PAUSE_ROUND_TRIP && (first_allowed < 0 || e < first_allowed)) first_allowed = e;
+    end
+
+    // Paused lanes only empty, so the state never falls back to refused
+    foreach (sample_edge[i]) begin
+      if (first_allowed >= 0 && sample_edge[i] >= first_allowed && !sample_allowed[i]) begin
+        fail($sformatf("paused tuple, lane %0d: splitter writes refused at %0d after they were allowed at %0d", lane,
+                       sample_edge[i], first_allowed));
       end
     end
     way = through ? "through" : "held ahead of";

@@ -79,6 +79,31 @@
     end
   endtask
 
+  // The count changes between a LO read and its HI read, with no other read between them: HI still
+  // returns the upper bits of the LO sample. The preload puts the old count back afterwards.
+  task automatic latch_holds();
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [11:0] base [2];
+    longint unsigned original;
+    bit bank;
+    base = '{REG_STAT_CUR, REG_STAT_LAST};
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        bank = kind ? !ref_model.count_sel : ref_model.count_sel;
+        original = ref_model.stats[bank][p];
+        read_reg(base[kind] + 12'(8 * p), low);
+        preload_statistics(bank, p, {~original[47:32], original[31:0]});
+        read_reg(base[kind] + 12'(8 * p + 4), high);
+        preload_statistics(bank, p, original);
+        if ({high, low} !== {16'b0, original[47:0]}) begin
+          fail($sformatf("%s[%0d] reads HI %h after its upper bits changed, LO %h, expected %h",
+                         kind ? "STAT_LAST" : "STAT_CUR", p, high, low, original));
+        end
+      end
+    end
+  endtask
+
   // DR-14 and the saturation of leaf counters: counts preloaded near their limits, then driven across
   // them by tuples and read at the ports
   task automatic test_saturation();
@@ -110,6 +135,7 @@
     preload_statistics(0, 7, 64'h0000_7FFF_FFFF_FFFE);
     check_stats();
     latch_pairs("preloaded");
+    latch_holds();
 
     // Tuples across each carry and into the limit, eight lanes in step
     for (int j = 0; j < N; j++) begin

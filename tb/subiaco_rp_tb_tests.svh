@@ -75,7 +75,10 @@
           fail($sformatf("%s record %0d: bench normalizes %h to %h, the model to %h", names[kt], r,
                          vectors[2 * r], normalize(vectors[2 * r], kt), vectors[2 * r + 1]));
         end
-        if (r > 0 && !(vectors[2 * r + 1] > vectors[2 * r - 1])) fail($sformatf("%s record %0d out of order", names[kt], r));
+        if (r > 0 && !(vectors[2 * r + 1] > vectors[2 * r - 1]) &&
+            !(kt == 2 && vectors[2 * r + 1] == vectors[2 * r - 1] && float_equal(vectors[2 * r], vectors[2 * r - 2]))) begin
+          fail($sformatf("%s record %0d out of order", names[kt], r));
+        end
       end
       for (int j = 0; j < N; j++) begin
         for (int r = 0; r < 64; r++) key_queue[j].push_back(vectors[2 * ((r + 8 * j) % 64)]);
@@ -84,6 +87,7 @@
       run_until_sent();
       checkpoint($sformatf("key type %0d", kt), kt == 3);
     end
+    float_equality();
     set_key_type(0);
 
     // Pause round trip: a splitter write within PAUSE_ROUND_TRIP of a CTRL write is refused
@@ -252,7 +256,54 @@
     end
     run_until_sent();
     for (int j = 0; j < N; j++) ready_percent[j] = 100;
+    lone_tuple_holds();
     checkpoint("stalls", 1);
+  endtask
+
+  // One tuple in each empty lane, with tout_ready low from before it reaches the top's output
+  // register. The register takes it while its skid entry is empty, so tout_valid rises and the
+  // tuple leaves at the first edge from tin + TUPLE_LATENCY on at which tout_ready is high.
+  task automatic lone_tuple_holds();
+    int position [N];
+    bit held [N];
+    int waiting;
+    longint in_edge;
+    longint expected;
+    tuple_t t;
+    for (int round = 0; round < 3; round++) begin
+      wait_empty();
+      for (int j = 0; j < N; j++) begin
+        position[j] = ref_model.tuples[j].size();
+        held[j] = 0;
+        key_queue[j].push_back(neighbour_key(j));
+      end
+      start_traffic(100);
+      waiting = N;
+      while (waiting > 0) begin
+        @(negedge clk);
+        for (int j = 0; j < N; j++) begin
+          if (!held[j] && pending[j].size() > 0) begin
+            in_edge = pending[j][0].in_cycle;
+            hold_from[j] = in_edge + 9 + (j + 3 * round) % 11;
+            hold_to[j] = in_edge + TUPLE_LATENCY + 7 * ((j + round) % 4);
+            held[j] = 1;
+            waiting--;
+          end
+        end
+      end
+      wait_empty();
+      for (int j = 0; j < N; j++) begin
+        t = ref_model.tuples[j][position[j]];
+        expected = t.in_cycle + TUPLE_LATENCY;
+        if (expected >= hold_from[j] && expected < hold_to[j]) expected = hold_to[j];
+        if (t.out_cycle != expected) begin
+          fail($sformatf("lane %0d: lone tuple from tin edge %0d left at %0d, expected %0d with tout_ready low from %0d to %0d",
+                         j, t.in_cycle, t.out_cycle, expected, hold_from[j], hold_to[j]));
+        end
+        hold_from[j] = 0;
+        hold_to[j] = 0;
+      end
+    end
   endtask
 
   // DR-1: repeating leaf patterns of period 1 to 4, to one and several leaves, exact totals
@@ -982,14 +1033,20 @@
     checkpoint("axi", 1);
   endtask
 
-  // Everything at random: valid and ready patterns, keys, epochs by command and timer
+  // Everything at random: valid and ready patterns, keys, epochs by command and timer, key type
+  // changes in traffic
   task automatic test_mixed();
     logic [31:0] status;
     int choice;
+    int key_types [4];
     watchdog_cycles = 40000;
+    key_types = '{2, 1, 2, 0};
     reset_all();
     for (int j = 0; j < N; j++) begin
-      for (int i = 0; i < 3000; i++) key_queue[j].push_back(rng.chance(50) ? skewed_key() : neighbour_key(j));
+      for (int i = 0; i < 3000; i++) begin
+        if (rng.chance(30)) key_queue[j].push_back(float_key());
+        else key_queue[j].push_back(rng.chance(50) ? skewed_key() : neighbour_key(j));
+      end
     end
     start_traffic(100);
     for (int step = 0; step < 12; step++) begin
@@ -1012,10 +1069,121 @@
         if (!status[STATUS_BUSY] && !status[STATUS_EPOCH_PENDING]) epoch_command(0);
         run_for(40);
       end
+      if (step % 3 == 2) key_type_in_traffic(key_types[step / 3]);
     end
     run_until_sent();
     for (int j = 0; j < N; j++) ready_percent[j] = 100;
     checkpoint("mixed", 1);
+  endtask
+
+  // CTRL.key_type written in traffic with every lane free running. The type that a tuple in flight
+  // takes is free, so from 16 cycles before the write to 32 after its response every lane sends
+  // keys that take one leaf under both types. Every tuple is then checked exactly.
+  task automatic key_type_in_traffic(int key_type);
+    int valid_before [N];
+    int ready_before [N];
+    longint from;
+    @(negedge clk);
+    for (int j = 0; j < N; j++) begin
+      valid_before[j] = valid_percent[j];
+      ready_before[j] = ready_percent[j];
+      ready_percent[j] = 100;
+      valid_percent[j] = 100;
+    end
+    run_for(40);
+    @(negedge clk);
+    shared_types = '{ref_model.key_type, key_type};
+    shared_only = 1;
+    from = cycle;
+    run_for(16);
+    write_ctrl(0, key_type);
+    $display("NOTE %s: key type %0d to %0d in traffic, CTRL bvalid at %0d, shared keys from tin edge %0d", test_name,
+             ref_model.key_type, key_type, bvalid_cycle, from + 1);
+    run_for(32);
+    @(negedge clk);
+    shared_only = 0;
+    ref_model.change_type(key_type, from, cycle);
+    for (int j = 0; j < N; j++) begin
+      valid_percent[j] = valid_before[j];
+      ready_percent[j] = ready_before[j];
+    end
+  endtask
+
+  // Binary64 keys at the images that normalization joins and next to them: zeros, infinities, largest
+  // finite, denormals, NaNs with one fraction bit, keys with one bit set, and exponents one bit
+  // short of a NaN, of both signs
+  function automatic void float_special_keys(output logic [63:0] keys [$]);
+    logic sign;
+    keys.delete();
+    for (int s = 0; s < 2; s++) begin
+      sign = s[0];
+      keys.push_back({sign, 63'b0});
+      keys.push_back({sign, 11'h7FF, 52'b0});
+      keys.push_back({sign, 11'h7FE, {52{1'b1}}});
+      keys.push_back({sign, 11'h001, 52'b0});
+      keys.push_back({sign, 11'h000, {52{1'b1}}});
+      keys.push_back({sign, 11'h7FF, {52{1'b1}}});
+      keys.push_back({sign, 11'h7FF, 52'h8_0000_0000_ABCD});
+      for (int b = 0; b < 52; b++) keys.push_back({sign, 11'h7FF, 52'd1 << b});
+      for (int b = 0; b < 63; b++) keys.push_back({sign, 63'd1 << b});
+      for (int b = 0; b < 11; b++) begin
+        keys.push_back({sign, 11'h7FF & ~(11'd1 << b), 52'd1});
+        keys.push_back({sign, 11'h7FF & ~(11'd1 << b), {52{1'b1}}});
+      end
+    end
+  endfunction
+
+  task automatic float_traffic(logic [63:0] keys [$], int random_keys);
+    for (int j = 0; j < N; j++) begin
+      for (int i = 0; i < keys.size(); i++) key_queue[j].push_back(keys[(i + 41 * j) % keys.size()]);
+      for (int i = 0; i < random_keys; i++) key_queue[j].push_back(float_key());
+    end
+    start_traffic(100);
+    run_until_sent();
+  endtask
+
+  // Binary64 keys that compare equal, first on the uniform tree, whose level-0 splitter is the image
+  // of both zeros. The second tree has its flip-flop levels at and just above the images of the
+  // zeros and of the NaN, around the infinities and the largest finite values, and in ranges that
+  // no key reaches, so that under the uniform map a wrong image changes the partition. Its deeper
+  // splitters repeat the bound below them, so each range of the flip-flop levels is one leaf.
+  task automatic float_equality();
+    logic [63:0] keys [$];
+    logic [63:0] bounds [31];
+    logic [63:0] sorted [SPLITTERS];
+    set_key_type(2);
+    float_special_keys(keys);
+    if (ref_model.leaf_of(64'h8000_0000_0000_0000) != 256 || ref_model.leaf_of(64'h0) != 256 ||
+        ref_model.leaf_of(64'hFFF8_0000_0000_0000) != 511 || ref_model.leaf_of(QUIET_NAN) != 511) begin
+      fail("bench puts the zeros or the NaNs of the uniform tree in other leaves");
+    end
+    float_traffic(keys, 200);
+    checkpoint("binary64 equal keys, uniform tree");
+
+    bounds = '{64'h0004_0000_0000_0000, 64'h0008_0000_0000_0000, IMAGE_MINUS_INFINITY, 64'h0010_0000_0000_0000,
+               64'h0010_0000_0000_0001, 64'h1000_0000_0000_0000, 64'h3000_0000_0000_0000, 64'h4000_0000_0000_0000,
+               64'h5000_0000_0000_0000, 64'h7000_0000_0000_0000, 64'h7FEF_FFFF_FFFF_FFFF, 64'h7FF0_0000_0000_0000,
+               64'h7FFF_FFFF_FFFF_FFFD, IMAGE_MINUS_DENORMAL, 64'h7FFF_FFFF_FFFF_FFFF, IMAGE_ZERO,
+               64'h8000_0000_0000_0001, 64'h8000_0000_0000_0002, 64'h8010_0000_0000_0000, 64'hBFF0_0000_0000_0000,
+               64'hC000_0000_0000_0000, 64'hE000_0000_0000_0000, 64'hFFEF_FFFF_FFFF_FFFF, IMAGE_PLUS_INFINITY,
+               64'hFFF0_0000_0000_0001, 64'hFFF4_0000_0000_0000, IMAGE_NAN, 64'hFFF8_0000_0000_0001,
+               64'hFFFC_0000_0000_0000, 64'hFFFF_FFFF_FFFF_FFFE, 64'hFFFF_FFFF_FFFF_FFFF};
+    for (int m = 0; m < 32; m++) begin
+      for (int r = 0; r < 15; r++) sorted[16 * m + r] = (m == 0) ? 64'h0 : bounds[m - 1];
+      if (m < 31) sorted[16 * m + 15] = bounds[m];
+    end
+    write_ctrl(1, 2);
+    wait_split_allowed();
+    for (int level = 0; level < 9; level++) begin
+      for (int node = 0; node < (1 << level); node++) begin
+        write_splitter(heap_index(level, node), sorted[((2 * node + 1) << (8 - level)) - 1], 1);
+      end
+    end
+    write_ctrl(0, 2);
+    float_traffic(keys, 600);
+    checkpoint("binary64 equal keys, splitters at their images", 1);
+    probe_map();
+    checkpoint("binary64 probe, splitters at their images");
   endtask
 
   // LAST_TOTAL against the statistics of the same closed epoch, at a quiet point after its swap
@@ -1042,6 +1210,7 @@
   // the current one alone
   task automatic boundary_keys(string tag, int first_level, int last_level, bit every_type);
     logic [63:0] value;
+    logic [63:0] key;
     int kt;
     for (int round = 0; round < (every_type ? 4 : 1); round++) begin
       kt = every_type ? round : ref_model.key_type;
@@ -1049,7 +1218,9 @@
       for (int h = heap_index(first_level, 0); h < heap_index(last_level + 1, 0); h++) begin
         for (int v = 0; v < BOUNDARY_KEYS; v++) begin
           value = boundary_value(ref_model.splitters[h], v);
-          for (int j = 0; j < N; j++) key_queue[j].push_back(denormalize(value, kt));
+          if (key_near(value, kt, v == 0 || v > 8, key)) begin
+            for (int j = 0; j < N; j++) key_queue[j].push_back(key);
+          end
         end
       end
       start_traffic(100);
@@ -1128,16 +1299,25 @@
     int leaf;
     int depth;
     int h;
+    int kt;
+    bit right_key;
+    bit left_key;
     logic [63:0] splitter;
     logic [63:0] value;
+    logic [63:0] key;
     for (int k = 0; k < 31; k++) begin
       leaf = boundary_leaf(level, k);
       depth = 0;
       while (((leaf >> depth) & 1) == 0) depth++;
       h = heap_index(8 - depth, leaf >> (depth + 1));
       splitter = ref_model.splitters[h];
-      if (ref_model.leaf_of(denormalize(splitter, ref_model.key_type)) != leaf ||
-          ref_model.leaf_of(denormalize(splitter - 1, ref_model.key_type)) != leaf - 1) begin
+
+      // A binary64 leaf may hold no key, and then has none to show
+      kt = ref_model.key_type;
+      right_key = (kt != 2) || ref_model.key_in_leaf(leaf, 0, key);
+      left_key = (kt != 2) || ref_model.key_in_leaf(leaf - 1, 0, key);
+      if ((right_key && (!key_near(splitter, kt, 1, key) || ref_model.leaf_of(key) != leaf)) ||
+          (left_key && (!key_near(splitter - 1, kt, 0, key) || ref_model.leaf_of(key) != leaf - 1))) begin
         fail($sformatf("%s: splitter %0d does not part leaves %0d and %0d", tag, h, leaf - 1, leaf));
       end
       if (ref_model.tables[ref_model.table_sel][leaf][4:0] == ref_model.tables[ref_model.table_sel][leaf - 1][4:0]) begin
@@ -1145,7 +1325,9 @@
       end
       for (int v = 0; v < BOUNDARY_KEYS; v++) begin
         value = boundary_value(splitter, v);
-        for (int j = 0; j < N; j++) key_queue[j].push_back(denormalize(value, ref_model.key_type));
+        if (key_near(value, kt, v == 0 || v > 8, key)) begin
+          for (int j = 0; j < N; j++) key_queue[j].push_back(key);
+        end
       end
     end
     start_traffic(100);

@@ -6,7 +6,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, os.pardir))
 
 import gen_cases
-from rpmodel import Partitioner, build_entries, in_order_tree, normalize, search, uniform_splitters
+from rpmodel import KEY_FLOAT, Partitioner, build_entries, in_order_tree, normalize, search, uniform_splitters
 from rpmodel.rebalance import deal_to_lanes, spread_loads, unpack_words
 
 
@@ -42,7 +42,10 @@ class GeneratedCasesTest(unittest.TestCase):
             words = read_words(f"norm_{name}.hex")
             normalized = words[1::2]
             self.assertEqual([normalize(k, key_type) for k in words[0::2]], normalized)
-            self.assertEqual(normalized, sorted(set(normalized)))
+            # binary64 zeros and NaNs share an image, so only that file may repeat one
+            self.assertEqual(normalized, sorted(normalized))
+            if key_type != KEY_FLOAT:
+                self.assertEqual(len(normalized), len(set(normalized)))
 
     def test_split_tree_is_valid(self):
         tree = read_words("split_tree.hex")

@@ -35,32 +35,56 @@ class NormalizerTest(unittest.TestCase):
 
     def test_float_examples(self):
         self.assertEqual(normalize(bits(0.0), KEY_FLOAT), 1 << 63)
-        self.assertEqual(normalize(bits(-0.0), KEY_FLOAT), (1 << 63) - 1)
+        self.assertEqual(normalize(bits(-0.0), KEY_FLOAT), 1 << 63)
         self.assertEqual(normalize(bits(1.0), KEY_FLOAT), 0xBFF0000000000000)
         self.assertEqual(normalize(bits(-1.0), KEY_FLOAT), 0x400FFFFFFFFFFFFF)
         self.assertEqual(normalize(bits(float("-inf")), KEY_FLOAT), 0x000FFFFFFFFFFFFF)
+        self.assertEqual(normalize(bits(float("inf")), KEY_FLOAT), 0xFFF0000000000000)
+        self.assertEqual(normalize(0x8000000000000001, KEY_FLOAT), 0x7FFFFFFFFFFFFFFE)
+        self.assertEqual(normalize(0x0000000000000001, KEY_FLOAT), 0x8000000000000001)
 
     def test_float_order(self):
         rng = random.Random(2)
         values = [rng.uniform(-1e9, 1e9) for _ in range(1000)]
         values += [struct.unpack("<d", struct.pack("<Q", rng.getrandbits(64)))[0] for _ in range(1000)]
         values = [v for v in values if not math.isnan(v)]
-        values += [0.0, 5e-324, -5e-324, float("inf"), float("-inf"), 1.7976931348623157e308]
+        values += [0.0, -0.0, 5e-324, -5e-324, float("inf"), float("-inf"), 1.7976931348623157e308]
         ranked = sorted(values, key=lambda v: normalize(bits(v), KEY_FLOAT))
         self.assertEqual(ranked, sorted(values))
+        for low, high in zip(ranked, ranked[1:]):
+            self.assertEqual(low == high, normalize(bits(low), KEY_FLOAT) == normalize(bits(high), KEY_FLOAT))
 
-    def test_float_signed_zero_infinity_nan(self):
-        def key(v):
-            return normalize(v if isinstance(v, int) else bits(v), KEY_FLOAT)
+    def test_float_zeros_are_equal(self):
+        # example (a): a level-0 splitter at the image of 0.0 puts both zeros on its right
+        self.assertEqual(normalize(bits(-0.0), KEY_FLOAT), normalize(bits(0.0), KEY_FLOAT))
+        self.assertGreater(normalize(bits(-0.0), KEY_FLOAT), normalize(bits(-5e-324), KEY_FLOAT))
+        self.assertLess(normalize(bits(-0.0), KEY_FLOAT), normalize(bits(5e-324), KEY_FLOAT))
 
-        self.assertLess(key(-0.0), key(0.0))
-        self.assertLess(key(float("-inf")), key(-1.7976931348623157e308))
-        self.assertGreater(key(float("inf")), key(1.7976931348623157e308))
-        # NaNs sort by their bits, outside the infinities
-        self.assertGreater(key(0x7FF8000000000000), key(float("inf")))
-        self.assertGreater(key(0x7FF8000000000000), key(0x7FF0000000000001))
-        self.assertLess(key(0xFFF8000000000000), key(float("-inf")))
-        self.assertLess(key(0xFFF8000000000001), key(0xFFF8000000000000))
+    def test_float_nans_are_equal_and_last(self):
+        # example (b): the default NaN of common processors and the positive quiet NaN
+        self.assertEqual(normalize(0xFFF8000000000000, KEY_FLOAT), 0xFFF8000000000000)
+        self.assertEqual(normalize(0x7FF8000000000000, KEY_FLOAT), 0xFFF8000000000000)
+        rng = random.Random(4)
+        nans = [0x7FF0000000000001, 0xFFF0000000000001, 0x7FF7FFFFFFFFFFFF, 0xFFF7FFFFFFFFFFFF,
+                0x7FFFFFFFFFFFFFFF, MASK64, 0x7FF8000000000001, 0xFFFC000000000000]
+        nans += [(rng.getrandbits(1) << 63) | (0x7FF << 52) | rng.randrange(1, 1 << 52) for _ in range(1000)]
+        for key in nans:
+            self.assertEqual(normalize(key, KEY_FLOAT), 0xFFF8000000000000, hex(key))
+        self.assertGreater(0xFFF8000000000000, normalize(bits(float("inf")), KEY_FLOAT))
+
+    def test_float_other_values_keep_their_image(self):
+        def released(key):
+            return ~key & MASK64 if key & (1 << 63) else key ^ (1 << 63)
+
+        rng = random.Random(5)
+        keys = [rng.getrandbits(64) for _ in range(5000)]
+        keys += [bits(float("inf")), bits(float("-inf")), 0x000FFFFFFFFFFFFF, 0x800FFFFFFFFFFFFF,
+                 0x0000000000000001, 0x8000000000000001, 0x7FEFFFFFFFFFFFFF, 0xFFEFFFFFFFFFFFFF]
+        for key in keys:
+            nan = key & (0x7FF << 52) == 0x7FF << 52 and key & ((1 << 52) - 1)
+            if nan or key & ~(1 << 63) & MASK64 == 0:
+                continue
+            self.assertEqual(normalize(key, KEY_FLOAT), released(key), hex(key))
 
     def test_string_byte_0_is_most_significant(self):
         self.assertEqual(normalize(0x61, KEY_STRING), 0x6100000000000000)
