@@ -28,7 +28,7 @@ proc scan_loads { net } {
     set pin [[$iterm getMTerm] getName]
     if { ([[$inst getMaster] isBlock] && [string match scan_in* $pin]) || ([string match SDF* $master] && $pin == "SI") } {
       lappend found [list $iterm $iterm]
-    } elseif { [regexp {^(BUF|HB|INV)} $master] } {
+    } elseif { [regexp {^(BUF|HB|INV|CKINV)} $master] } {
       foreach load [scan_loads [[$inst findITerm Y] getNet]] {
         lappend found [list [lindex $load 0] $iterm]
       }
@@ -54,7 +54,7 @@ proc remove_unloaded_buffer { inst } {
   }
   foreach iterm [$input getITerms] {
     set driver [$iterm getInst]
-    if { [$iterm isOutputSignal] && [regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]] } {
+    if { [$iterm isOutputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]] } {
       remove_unloaded_buffer $driver
     }
   }
@@ -129,7 +129,7 @@ foreach scan_in [bus_bits scan_in] scan_out [bus_bits scan_out] {
       $si disconnect
       $si connect $previous
       foreach iterm [$old getITerms] {
-        if { [$iterm isOutputSignal] && [regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]] } {
+        if { [$iterm isOutputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [[[$iterm getInst] getMaster] getName]] } {
           lappend stale [$iterm getInst]
         }
       }
@@ -151,7 +151,7 @@ foreach scan_in [bus_bits scan_in] scan_out [bus_bits scan_out] {
   $end_pin disconnect
   $end_pin connect $previous
   foreach iterm [$old getITerms] {
-    if { [$iterm isOutputSignal] && [regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]] } {
+    if { [$iterm isOutputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [[[$iterm getInst] getMaster] getName]] } {
       lappend stale [$iterm getInst]
     }
   }

@@ -16,7 +16,7 @@ COMMENT = re.compile(r"//[^\n]*|/\*.*?\*/", re.S)
 SCAN_FLOP = re.compile(r"^SDF[HL]")
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)")
 BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(CK)?INV")
 CLOCK_GATE = re.compile(r"^ICG")
 
 
