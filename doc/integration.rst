@@ -125,8 +125,8 @@ asserted, because the block resets synchronously behind its synchronizers.
      - After release
    * - ``rst_n``
      - 16 ``clk`` cycles
-     - the lanes initialize for up to 300 cycles, then ``tin_ready`` rises and core-side registers
-       answer OKAY
+     - ``tin_ready`` rises, and core-side registers answer OKAY, at most 300 ``clk`` cycles after
+       ``rst_n`` is released
    * - ``axi_rst_n``
      - 8 ``axi_clk`` cycles
      - the AXI4-Lite ready outputs rise within a few cycles

@@ -292,12 +292,13 @@ alone changes no register.
      - ``REBAL_CYCLES``
      - RO
      - 0
-     - ``clk`` cycles of the last rebalance, from the drain to the swap marker
+     - ``clk`` cycles of the last rebalance, from the drain to the swap marker, taken at its swap
+       marker
    * - 0x034
      - ``LAST_TOTAL_LO``
      - RO
      - 0
-     - T of the last rebalance, bits [31:0]
+     - T of the last rebalance, bits [31:0], taken when its pass 1 ends
    * - 0x038
      - ``LAST_TOTAL_HI``
      - RO
@@ -332,7 +333,8 @@ whenever the read gets OKAY. Software polls ``STATUS`` until it gets OKAY after 
 ``paused_empty`` means that ``pause`` has reached every lane and no tuple is inside any lane.
 Splitter write allowed ([6]) is ``CTRL.pause`` set, every lane done and paused and empty, and at
 least ``PAUSE_ROUND_TRIP`` ``clk`` cycles since the last write to ``CTRL``. Bits [4] and [5] are the
-top's select registers. Status taken from the core reaches the register file a few cycles late.
+top's select registers. A read shows the core's status as it stood at one ``clk`` edge from
+``STATUS_AGE`` cycles before the edge at which ``rvalid`` rises up to that edge.
 
 ``SPLIT_REFUSED`` counts only writes refused because splitter writes were not allowed, not those
 refused while the core was in reset or initializing. A splitter write that got OKAY applies to
@@ -546,6 +548,10 @@ These figures are fixed by the top's registers and crossings and are exact for a
      - from the first ``tin`` edge of an epoch to the first ``tin`` edge using the table of its
        rebalance, less ``REBAL_CYCLES``, with every ``tin_valid`` high and no backpressure
      - 24
+   * - ``STATUS_AGE``
+     - ``clk`` cycles by which the core's status that a read returns can precede the edge at which
+       ``rvalid`` rises
+     - 4
    * - ``PAUSE_ROUND_TRIP``
      - ``clk`` cycles between the ``axi_clk`` edge at which a ``CTRL`` write takes effect and the
        first such edge at which a splitter write can take effect; effects fall on ``axi_clk``
@@ -571,7 +577,8 @@ Where requests meet
 ===================
 
 The table gives the outcome wherever two requests can meet on one address or resource, or says that
-the order is free. Cases that the design keeps apart say why they never meet.
+the order is free. Cases that the design keeps apart say why they never meet. Where a register
+write is named, w is the ``clk`` edge at which ``bvalid`` rises for it.
 
 .. list-table:: Meeting points
    :header-rows: 1
@@ -613,22 +620,26 @@ the order is free. Cases that the design keeps apart say why they never meet.
      - Allowed if the pause conditions hold. The splitters and the rebalancer share no resource,
        but the counts of that epoch then mix two sets of leaves.
    * - A ``CTRL.key_type`` change with tuples in flight
-     - The order is free: tuples that pass lane cycle 1 around the change may take either type.
-       Software changes it while paused and empty.
+     - Without backpressure a tuple whose ``tin`` edge is at or after w takes the new type, and an
+       earlier one the old type. A tuple that waited in the top or the lane's input stage across
+       the change can take either. Software changes it while paused and empty.
    * - ``CTRL.pause`` set while tuples arrive
-     - Tuples go on into the lanes until pause reaches them. The top then fills its input skid
-       buffer and holds those tuples until pause is cleared.
+     - Tuples taken up to w + 2 can still enter the lanes. Later ones fill the top's input register
+       and skid entry and wait there until pause is cleared.
    * - An epoch request (``EPOCH_CMD`` or the timer) while the rebalancer is busy
      - Held as pending (``STATUS[3]``) and counted in ``EPOCH_DEFERRED``. The marker is issued after
        the swap marker, ``K_DEFER`` after it at the ports.
    * - An epoch request while one is pending
      - Merged into the pending one and counted in ``EPOCH_DEFERRED``. One marker is issued.
    * - An ``EPOCH_CMD`` write and a timer expiry in the same cycle
-     - One marker. ``EPOCH_COUNT`` increments once and ``EPOCH_DEFERRED`` does not change.
+     - One marker. ``EPOCH_COUNT`` increments once, and ``EPOCH_DEFERRED`` increments once if the
+       rebalancer is busy or a marker is pending, else not at all.
    * - An ``EPOCH_LEN`` write while the timer runs
      - The count goes on from the last marker and is compared with the new length, so a length
        below the count reached makes a request at once. Writing 0 stops the timer, and a request
-       already made stands.
+       already made stands. A write whose ``bvalid`` rises 3 or fewer ``clk`` cycles before the
+       first ``tin`` edge of a timer marker may leave that marker standing; an earlier one acts on
+       it.
    * - An epoch marker and a swap marker in the same cycle
      - Never happens. A deferred epoch marker follows its swap marker by one cycle, and every
        tuple takes both selects at lane cycle 0, so each marker's rule holds alone.
@@ -644,13 +655,14 @@ the order is free. Cases that the design keeps apart say why they never meet.
      - The count stays at 2^48 - 1. A leaf counter in a lane stays at 2^32 - 1.
    * - An AXI write and read to one register, ``bvalid`` and ``rvalid`` rising at the same edge
      - The read returns the value before the write. A read whose ``rvalid`` rises later returns
-       the new value, except for fields that come from the core, which follow a few cycles later.
+       the new value, except for fields that come from the core, which can show the core's status
+       of up to ``STATUS_AGE`` ``clk`` cycles before the edge at which ``rvalid`` rises.
    * - AW and W in the same cycle, W before AW, or AW before W
      - All accepted. The write goes ahead once both are held, and ``bvalid`` rises at the edge at
        which it takes effect.
    * - ``bready`` low
-     - ``bvalid`` stays high. The slave can still take one more AW and W, which wait until the
-       response has been taken. Reads go on.
+     - ``bvalid`` stays high. The slave takes one more AW and W (its readies stay high until it
+       holds them), which wait until the response has been taken. Reads go on.
    * - ``rst_n`` asserted during an AXI access to a core-side register
      - The access gets either OKAY, having taken effect before the reset cleared it, or SLVERR with
        data 0. Later accesses get SLVERR until initialization ends. ``ID`` always gets OKAY.

@@ -166,9 +166,9 @@ Remap table and spray
 ---------------------
 
 A remap entry is 16 bits: ``[4:0]`` base partition, ``[9:5]`` span minus 1, ``[15:10]`` zero. A
-leaf with span 1 goes to its base. A heavy leaf (span above 1) goes to base + r, where r is the
-lane's round-robin offset for that base. The offset steps through 0 to span - 1, one step for each
-tuple of the leaf, and wraps to 0. The lane keeps 32 offsets of 5 bits, indexed by base. Two heavy
+leaf with span 1 goes to its base and leaves the offsets unchanged. A heavy leaf (span above 1)
+goes to base + r, where r is the lane's round-robin offset for that base. The offset steps through
+0 to span - 1, one step for each tuple of the leaf, and wraps to 0. The lane keeps 32 offsets of 5 bits, indexed by base. Two heavy
 leaves never share a base, because a heavy leaf crosses the share boundary at the end of its base
 partition and the next leaf starts beyond it.
 
@@ -239,6 +239,8 @@ The offsets named below are listed with their values in the Subiaco-RP interface
                                          nonzero
    Next timer marker                     t >= t_0 + L_eff, where t_0 is the first edge of the
                                          previous epoch, whatever its source
+   ``EPOCH_LEN`` written at or below     t >= w + 4, where w is the edge at which ``bvalid`` rises
+   the count already reached             for the write
    Deferred epoch marker                 t >= t_s + ``K_DEFER``, where t_s is the first edge of
                                          the swap that ends the busy rebalance
    Swap marker, every ``tin_valid``      t >= t_0 + ``K_SWAP`` + ``REBAL_CYCLES``, where t_0 is the
@@ -296,8 +298,9 @@ After reset every lane writes zero to its four counter banks, the uniform map to
 and the uniform splitters, node n of level l holding (2n + 1) 2^(63 - l), to every splitter level.
 Until software programs it, a key therefore goes to leaf ``key[63:55]`` of its normalized value and
 to partition ``key[63:59]``. The largest memory, the 256-word level-8 SRAM, takes one word a cycle
-and the others are written in parallel, so initialization ends within 300 cycles. A lane then
-raises ``sts_init_done``. ``tin_ready`` stays low until every lane has done so.
+and the others are written in parallel. A lane then raises ``sts_init_done``, and ``tin_ready``
+stays low until every lane has done so. ``tin_ready`` rises, and core-side registers answer OKAY,
+at most 300 ``clk`` cycles after ``rst_n`` is released.
 
 Splitters are written by a broadcast to every lane (``SPLIT_DATA_HI``). A write is allowed only
 while ``CTRL.pause`` is set, every lane reports init done and paused and empty, and at least
