@@ -126,3 +126,38 @@ CLOCKS_rp_lane_eco = clk
 $(eval $(call equivalence_rules,rp_lane_eco,rp_lane))
 build/rp_lane_eco/synth/synth.v: $(ECO_LANE_NETLIST) ;
 $(RTL_rp_lane_eco): $(ECO_DIR)/applied ;
+
+# Release 1.3: the patched preload top on the patched copy (scripts/eco.mk). It runs inside the
+# copy, so that the relative paths of tb/preload.f and of the bench name the patched files.
+ECO_SATURATION_RTL = $(abspath $(RTL_subiaco_rp:%=$(ECO_DIR)/%))
+
+# $(call eco_saturation_sim,FOLDER,RTL FILES)
+eco_saturation_sim = cd $(ECO_DIR) && timeout $(SATURATION_TIME_LIMIT) $(POPPY) sim $(SATURATION_OPTIONS) \
+	$(2) $(abspath $(RESET_CHECK_MACROS)) -v $(abspath $(RESET_CHECK_CELLS)) -f tb/preload.f +test=saturation \
+	> $(abspath $(1))/sim.log 2>&1
+
+.PHONY: eco-saturation-check eco-saturation-check-bad
+
+eco-saturation-check: $(ECO_DIR)/applied $(RESET_CHECK_MACROS)
+	rm -rf build/saturation/eco_good
+	mkdir -p build/saturation/eco_good
+	@($(call eco_saturation_sim,build/saturation/eco_good,$(ECO_SATURATION_RTL))); \
+	status=$$?; tail -5 build/saturation/eco_good/sim.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' build/saturation/eco_good/sim.log \
+		|| grep -q '^BENCH FAIL' build/saturation/eco_good/sim.log; then \
+		echo "eco-saturation-check: failed (exit $$status)" >&2; exit 1; \
+	fi
+
+ECO_SATURATION_BAD_RTL = $(patsubst $(abspath $(ECO_DIR)/rtl/rp_stats.sv),$(abspath build/saturation/eco_bad/rp_stats.sv),$(ECO_SATURATION_RTL))
+
+eco-saturation-check-bad: $(ECO_DIR)/applied $(RESET_CHECK_MACROS) $(SATURATION_BAD_PATCH)
+	rm -rf build/saturation/eco_bad
+	mkdir -p build/saturation/eco_bad
+	patch -s -o - $(ECO_DIR)/rtl/rp_stats.sv $(SATURATION_BAD_PATCH) > build/saturation/eco_bad/rp_stats.sv
+	@($(call eco_saturation_sim,build/saturation/eco_bad,$(ECO_SATURATION_BAD_RTL))); \
+	status=$$?; tail -3 build/saturation/eco_bad/sim.log; \
+	if grep -q '^BENCH FAIL saturation' build/saturation/eco_bad/sim.log && ! grep -q '^BENCH PASS' build/saturation/eco_bad/sim.log; then \
+		echo "eco-saturation-check-bad: the run failed on wrapping statistics counts, as it must"; \
+	else \
+		echo "eco-saturation-check-bad: the run did not fail (exit $$status)" >&2; exit 1; \
+	fi

@@ -7,8 +7,7 @@ HANDOFF_TOP_VIEWS = $(HANDOFF_DIR)/subiaco_rp
 # With several corners loaded in one session the fast view gets the slow delays.
 TOP_VIEW_FILES = $(HANDOFF_TOP_VIEWS)/subiaco_rp.lef \
 	$(foreach corner,ss tt ff,$(HANDOFF_TOP_VIEWS)/subiaco_rp_$(corner).lib $(HANDOFF_TOP_VIEWS)/subiaco_rp_$(corner).spef)
-# The top's flow folder (subiaco_rp_eco for release 1.3, whose work folder holds release 1.2's
-# database and reads release 1.3's lane views) and its build folder
+# The top's flow folder and its build folder
 HANDOFF_TOP_FLOW ?= subiaco_rp
 HANDOFF_BUILD_subiaco_rp ?= build/subiaco_rp
 top_view = $(call layout_flow,$(HANDOFF_TOP_FLOW),$(TOP_NETLIST),$(TOP_SDC),run \
