@@ -480,7 +480,8 @@ lane port on its side too.
    * - ``sts_count_drained``
      - out
      - 1
-     - no tuple in flight, up to its counter write, carries count select ``sts_count_drained_sel``
+     - no tuple in flight carries count select ``sts_count_drained_sel``, where a tuple is in flight
+       until its counter write is done and it has left the output register or skid entry at ``out``
    * - ``sts_count_drained_sel``
      - out
      - 1

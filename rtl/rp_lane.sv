@@ -278,6 +278,7 @@ module rp_lane
 
   // Cycle 17
   logic out_occupied;
+  logic [1:0] out_count_busy;
 
   rp_lane_out lane_out (
     .clk(clk),
@@ -298,7 +299,8 @@ module rp_lane
     .sts_out_fire(sts_out_fire),
     .sts_out_part(sts_out_part),
     .sts_out_sel(sts_out_sel),
-    .occupied(out_occupied)
+    .occupied(out_occupied),
+    .count_busy(out_count_busy)
   );
 
   // Status
@@ -306,7 +308,11 @@ module rp_lane
   logic [1:0] table_busy;
 
   assign empty = ~(in_occupied | valid2 | search_occupied | valid16 | counters_occupied | out_occupied);
-  assign count_busy = in_count_busy | norm_count_busy | search_count_busy | remap_count_busy | counters_count_busy;
+
+  // A tuple stays busy for its count select until it has left the output stage, because the
+  // statistics count it only there and clear its bank at the epoch marker after the next swap.
+  assign count_busy = in_count_busy | norm_count_busy | search_count_busy | remap_count_busy
+                    | counters_count_busy | out_count_busy;
   assign table_busy = in_table_busy | norm_table_busy | search_table_busy;
   assign sts_init_done = init_done;
 

@@ -26,7 +26,8 @@ module rp_lane_out (
   output logic [4:0] sts_out_part,
   output logic sts_out_sel,
 
-  output logic occupied
+  output logic occupied,
+  output logic [1:0] count_busy
 );
 
   logic arrive;
@@ -109,5 +110,7 @@ module rp_lane_out (
   end
 
   assign occupied = out_valid | skid_valid;
+  assign count_busy[0] = (out_valid & ~out_sel) | (skid_valid & ~skid_sel);
+  assign count_busy[1] = (out_valid & out_sel) | (skid_valid & skid_sel);
 
 endmodule
