@@ -115,7 +115,9 @@ module rp_regs
   logic        aw_held_next;
   logic        w_held_next;
 
-  assign write_go     = aw_held & w_held & ~s_axil_bvalid;
+  // The handshake reset gates the write, because the register file and the toggles take the core
+  // reset and would otherwise act on a held write at the edge at which the AXI reset clears it.
+  assign write_go     = aw_held & w_held & ~s_axil_bvalid & axi_rst_n;
   assign aw_held_next = (s_axil_awvalid & s_axil_awready) | (aw_held & ~write_go);
   assign w_held_next  = (s_axil_wvalid & s_axil_wready) | (w_held & ~write_go);
 
@@ -309,7 +311,8 @@ module rp_regs
   logic        read_go;
   logic        ar_held_next;
 
-  assign read_go      = ar_held & ~s_axil_rvalid;
+  // Gated as write_go, so an abandoned read loads no upper statistics latch.
+  assign read_go      = ar_held & ~s_axil_rvalid & axi_rst_n;
   assign ar_held_next = (s_axil_arvalid & s_axil_arready) | (ar_held & ~read_go);
 
   always_ff @(posedge axi_clk) begin
