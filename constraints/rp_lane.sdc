@@ -25,12 +25,11 @@ set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Scan enable
+# In shift mode scan_en is data with its port budget below, so that its switches between shift
+# and capture are timed at the shift period.
 if {$mode eq "func"} {
     # Capture: scan_en is held low for the whole functional mode.
     set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
-    # Shift: scan_en is held high while the tester pulses the clocks.
-    set_case_analysis 1 [get_ports scan_en]
 }
 
 # Port groups

@@ -30,12 +30,11 @@ set_clock_uncertainty -setup 27 [get_clocks {clk axi_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk axi_clk}]
 
 # Scan enable
+# In shift mode scan_en is data from the tester with the scan port budget below, so that its
+# switches between shift and capture are timed at the shift period.
 if {$mode eq "func"} {
     # Capture: scan_en is held low for the whole functional mode.
     set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
-    # Shift: scan_en is held high while the tester pulses the clocks.
-    set_case_analysis 1 [get_ports scan_en]
 }
 
 # Port groups
@@ -100,8 +99,7 @@ set_output_delay {*}$axi_outside -min 0 $axi_outputs
 
 # Scan ports
 # The tester drives and strobes scan ports a quarter period from the clock edge, which leaves the
-# rest for the wire to a lane pin and the lane's own budget there. scan_en is timed only in the
-# flow, where it is free.
+# rest for the wire to a lane pin and the lane's own budget there. scan_en takes the same budget.
 set scan_budget [expr {0.25 * $period}]
 set_input_delay {*}$core_outside -max $scan_budget $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs

@@ -219,12 +219,12 @@ input is taken as driven by ``BUFx2_ASAP7_75t_R``.
      -
      -
      - synchronized inside
-   * - ``scan_en``
-     - none
-     - static in each mode
+   * - ``scan_en`` (in ``shift``)
+     - ``clk``
+     - 1.25 ns
      -
      -
-     - must settle one shift period before the next edge
+     - chip scan routing, low in ``func``
 
 Scan
 ====
@@ -259,6 +259,11 @@ inverted once for every flip-flop on the chain. The chain lengths are those of t
 the commit given in the project's README, and the exact order is in the hand-off netlist. In
 functional mode the scan ports are not strobed, so they carry only a hold check there; shift mode
 times them at a quarter of the 5 ns period.
+
+In shift mode ``scan_en`` is timed like ``scan_in``. It may change only at a ``clk`` edge and must
+have settled at its port 1.25 ns after that edge. The next ``clk`` edge, whether it shifts or
+captures, must come at least one shift period (5 ns) after that edge, because the block times its
+own enable tree to every scan flip-flop and clock gate within that period.
 
 Keep-outs and layers
 ====================

@@ -2,6 +2,10 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_DIR)/clock_latency.tcl
+
+# Shift mode leaves scan_en free and cuts no setup from the scan ports, so the views carry their
+# setup arcs. The timing model takes no period or port delay from the mode.
+set ::env(SIGNOFF_MODE) shift
 load_design 6_final.odb $::env(VIEW_SDC)
 
 # The level's constraints against the built tree. SDC_DRIVERS=0 leaves the clock port's driving

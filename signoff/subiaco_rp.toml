@@ -71,14 +71,14 @@ reason = "registers are 32-bit words, so address bits 1:0 select nothing, and th
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset.u_core_sync.meta"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "rst_n enters only the core reset synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["axi_rst_n"]
 to = ["u_reset.u_axi_sync.meta"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "axi_rst_n enters only the AXI reset synchronizer"
 
 # The lanes' scan inputs are cut for setup in the functional mode and timed as data in shift.
