@@ -75,9 +75,9 @@ export ECO_SKEW_SLACK = 40
 export ECO_SKEW_BUFFER = BUFx12_ASAP7_75t_L
 
 # Setup aim of the routed repair (ps): sign-off extracts the wires again and reads the longest port
-# paths below the flow, by about 6 ps on the tuple inputs of release 1.1 and by 18 ps from
-# tout_ready into lane 1 on the narrower die, where an aim of 10 ps left -7.9 ps at sign-off
-export ECO_SETUP_MARGIN = 20
+# paths below the flow, by up to 23 ps from tout_ready into the output skids' clock gates, where
+# an aim of 20 ps left -1.0 ps at sign-off
+export ECO_SETUP_MARGIN = 30
 
 # Final stage: the merge finds no layout for the SRAM models inside the lanes
 export GDS_ALLOW_EMPTY = fake.*
