@@ -415,8 +415,10 @@ Scan
 Every flip-flop is a scan flip-flop. Each lane has 8 chains on ``scan_in[7:0]`` and
 ``scan_out[7:0]``, and the top has 8 chains of its own, with the ``axi_clk`` flip-flops on chains of
 their own. Chains are stitched by placement order and never cross a lane boundary. ``scan_en`` is
-held at 1 by case analysis in ``shift`` and at 0 in ``func``. In ``shift`` the tester pulses
-``clk`` and ``axi_clk`` together at 200 MHz. A lane chain holds about 750 flip-flops (6,000 over 8
+held at 0 by case analysis in ``func``. In ``shift`` it is timed as an input with its port budget,
+so the switches between shift and capture are checked at the shift period into every scan
+flip-flop and clock gate. In ``shift`` the tester pulses ``clk`` and ``axi_clk`` together at
+200 MHz. A lane chain holds about 750 flip-flops (6,000 over 8
 chains, est.), so one load takes about 3.8 us. The scan ports stand in the RTL of both levels, with
 outputs tied low until stitching, so that the lane's RTL and LEF have the same pins.
 

@@ -39,9 +39,9 @@ flat_liberty = $(foreach vt,RVT LVT,$(foreach group,INVBUF SIMPLE AO OA,\
 	$(wildcard $(FLAT_LIBERTY_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))) \
 	$(call flat_sequential,$(1)) $(wildcard $(FLAT_LIBERTY_DIR)/fake*.lib)
 
-# OpenSTA passes no clock through an ICG whose enable or test enable is held at 1, so in shift
-# mode every register behind a clock gate would be unconstrained. The sequential cells are read
-# from copies without the condition on the gate's clock arc, which is how sign-off times them.
+# OpenSTA passes no clock through an ICG whose enable or test enable is held at 1, which would
+# leave the registers behind it unconstrained. The sequential cells are read from copies without
+# the condition on the gate's clock arc, which is how sign-off times them.
 ICG_CONDITION = when : "(ENA) + (!ENA \* SE)";
 $(FLAT_LIBERTY_COPIES)/%.lib: $(FLAT_LIBERTY_DIR)/%.lib
 	@mkdir -p $(dir $@)
