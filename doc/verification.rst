@@ -39,7 +39,11 @@ about 24 s now.
        tuple, a timer expiry while the rebalancer is busy, and an epoch with no tuples
    * - ``held_lane``
      - one lane held through a whole rebalance and across both markers, and markers behind four
-       held tuples in lanes 7 and 0
+       held tuples in lanes 7 and 0, then lane 0 held with three tuples at its output across an
+       epoch, whose ``STAT_LAST`` must count all three once ``SWAP_COUNT`` has grown, whether the
+       swap comes before or after the release, while the next epoch counts none, and in each lane
+       alone both count selects closed with the epoch's last tuple at the spray stage and its
+       counter write held, ``LAST_TOTAL`` against ``STAT_LAST``
    * - ``idle_lane``
      - a lane idle across two and three swaps, single tuples around a swap
    * - ``heavy``
@@ -52,8 +56,10 @@ about 24 s now.
    * - ``axi``
      - AXI4-Lite protocol and error responses, from an ``axi_rst_n`` of minimum length at power-up;
        driven at the pins, a second write while ``bvalid`` waits with ``bready`` low, a write and a
-       read on one register from one edge apart to the same edge, and 16 writes and 16 reads back
-       to back at full rate
+       read on one register from one edge apart to the same edge, 16 writes and 16 reads back to
+       back at full rate, and an ``EPOCH_CMD`` write held behind a waiting response when
+       ``axi_rst_n`` is asserted, with ``bready`` first high at edges 1 to 5 after the assertion,
+       which must act exactly when its ``bvalid`` rose
    * - ``mixed``
      - a random mix of the above
 
@@ -128,6 +134,11 @@ once and says that it needs the preload top.
    * - the rebalancer's cycle count raised by 0xFF00 during the passes
      - none
      - ``REBAL_CYCLES`` equal to 572 + 0xFF00, across bit 16
+   * - the upper bits of ``STAT_CUR[11]`` to ``STAT_CUR[15]`` changed after a LO read
+     - none
+     - a second LO read held behind a waiting ``ID`` read when ``axi_rst_n`` is asserted, with
+       ``rready`` first high at edges 1 to 5, after which HI returns the upper bits of the last LO
+       read whose ``rvalid`` rose
 
 The run passes at commit f0f2089 in Verilator and in the four-state simulator, in 18,393 cycles. It
 failed, as it must, on four changed copies of the RTL: statistics without the saturation, leaf
@@ -237,6 +248,23 @@ New checks seen to fail
    * - saturation run
      - the four changes above
      - fails on each
+   * - ``held_lane``, lane 0 held across a rebalance
+     - the RTL of commit ce7eaa1, whose lanes report drained with a tuple still in their output
+       stage
+     - fails, ``STAT_LAST_LO[7]`` reads 0 after the swap and ``STAT_CUR_LO[7]`` reads 1 in the
+       next epoch
+   * - ``axi``, ``EPOCH_CMD`` held behind a response
+     - the RTL of commit ce7eaa1
+     - fails with ``bready`` first high at edge 3, where ``EPOCH_COUNT`` and ``SWAP_COUNT`` grow
+       although ``bvalid`` never rose
+   * - saturation run, LO read abandoned by ``axi_rst_n``
+     - the RTL of commit ce7eaa1
+     - fails with ``rready`` first high at edge 3, where HI returns the upper bits of the abandoned
+       read
+   * - ``held_lane``, last tuple at the spray stage
+     - lane 7's busy flag of the cycle-16 register for count select 1 stuck at 0 (mutant 9 of the
+       top's default draw at commit 657fab2)
+     - fails in lane 7, ``LAST_TOTAL`` 3 where the statistics of the same epoch sum to 4
 
 Release 1.3
 ===========
@@ -426,7 +454,9 @@ Known gaps
 ==========
 
 - The saturation run is outside the sign-off list, on the RTL alone. Its preloads stand in for
-  counts that no port can reach in a run, so no netlist runs it.
+  counts that no port can reach in a run, so no netlist runs it. This also holds for the check that
+  a LO read abandoned by ``axi_rst_n`` leaves its latch, since HI reads 0 for every count below
+  2^32.
 - Of the 448 splitters of levels 6 to 8, 93 are seen in the partition under each of two trees,
   31 on each level. Showing every one would take about twelve more maps per tree, of two
   rebalances each.

@@ -539,3 +539,136 @@
     if (windows < N) fail($sformatf("only %0d paused-tuple trials put a splitter write inside the tuple's window", windows));
     checkpoint("paused tuples");
   endtask
+
+  // axi_rst_n against an access held behind a waiting response
+
+  // The first access's response waits with its ready low while the slave holds a second access.
+  // axi_rst_n is then asserted phase clk periods after a negedge ahead of an axi_clk edge, and the
+  // ready is first sampled high at edge ready_edge after the assertion. The fabric may drive bready
+  // and rready during the reset, but no valid. Returns the edge at which the second access's bvalid
+  // or rvalid rose, or 0.
+  localparam int RESET_BEHIND_CYCLES = 9;
+
+  task automatic access_behind_response(bit read_side, logic [11:0] second_addr, logic [31:0] first_data,
+                                        int ready_edge, real phase, output int rose_edge);
+    bit aw_left;
+    bit w_left;
+    bit ar_left;
+    logic response_before;
+    logic response_now;
+    string what;
+    what = $sformatf("%s behind a waiting response, ready at edge %0d", read_side ? "read" : "write", ready_edge);
+    rose_edge = 0;
+    if (read_side) reads_open = 2;
+    else writes_open = 2;
+    s_axil_bready = 0;
+    s_axil_rready = 0;
+    @(negedge clk);
+    while (axi_clk !== 1'b0) @(negedge clk);
+
+    // First access until its response waits, then the second until the slave holds it
+    for (int access = 0; access < 2; access++) begin
+      aw_left = !read_side;
+      w_left = !read_side;
+      ar_left = read_side;
+      for (int k = 0; aw_left || w_left || ar_left; k++) begin
+        if (k > 20) begin
+          fail($sformatf("%s: access %0d not taken", what, access));
+          break;
+        end
+        s_axil_awvalid = aw_left;
+        s_axil_awaddr = access ? second_addr : REG_SPLIT_INDEX;
+        s_axil_awprot = 3'b000;
+        s_axil_wvalid = w_left;
+        s_axil_wdata = access ? 32'h1 : first_data;
+        s_axil_wstrb = 4'hF;
+        s_axil_arvalid = ar_left;
+        s_axil_araddr = access ? second_addr : REG_ID;
+        s_axil_arprot = 3'b000;
+        if (s_axil_awvalid && s_axil_awready === 1'b1) aw_left = 0;
+        if (s_axil_wvalid && s_axil_wready === 1'b1) w_left = 0;
+        if (s_axil_arvalid && s_axil_arready === 1'b1) ar_left = 0;
+        @(negedge clk);
+        @(negedge clk);
+      end
+      s_axil_awvalid = 0;
+      s_axil_wvalid = 0;
+      s_axil_arvalid = 0;
+    end
+    repeat (3) begin
+      @(negedge clk);
+      @(negedge clk);
+    end
+    if (read_side ? (s_axil_rvalid !== 1'b1 || s_axil_arready !== 1'b0)
+                  : (s_axil_bvalid !== 1'b1 || s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0)) begin
+      fail($sformatf("%s: the second access is not held behind a waiting response (aw %b w %b ar %b b %b r %b)", what,
+                     s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
+    end
+
+    // Reset at the given phase, the ready from ready_edge on
+    #(period_ns * phase);
+    axi_rst_n = 0;
+    if (ready_edge <= 1) begin
+      s_axil_bready = !read_side;
+      s_axil_rready = read_side;
+    end
+    response_before = read_side ? s_axil_rvalid : s_axil_bvalid;
+    for (int e = 1; e <= RESET_BEHIND_CYCLES; e++) begin
+      @(posedge axi_clk);
+      @(negedge clk);
+      response_now = read_side ? s_axil_rvalid : s_axil_bvalid;
+      if (response_now === 1'b1 && response_before !== 1'b1 && rose_edge == 0) rose_edge = e;
+      response_before = response_now;
+      if (e == A_ASSERT) axi_reset_acting = 1;
+      if (e + 1 == ready_edge) begin
+        s_axil_bready = !read_side;
+        s_axil_rready = read_side;
+      end
+    end
+    axi_reset_acting = 0;
+    s_axil_bready = 0;
+    s_axil_rready = 0;
+    writes_open = 0;
+    reads_open = 0;
+    axi_rst_n = 1;
+    expect_axi_ready_back();
+  endtask
+
+  // A write of 1 to EPOCH_CMD held behind the response of a SPLIT_INDEX write acts only if its
+  // bvalid rose before the reset reached the handshake state. A held write has no effect, so no
+  // marker, rebalance or swap may follow.
+  task automatic axi_reset_behind_response();
+    int ready_edges [5];
+    real phases [5];
+    logic [31:0] epochs_before;
+    logic [31:0] swaps_before;
+    logic [31:0] epochs;
+    logic [31:0] swaps;
+    logic [31:0] index;
+    int rose_edge;
+    string tag;
+    ready_edges = '{3, 1, 2, 4, 5};
+    phases = '{0.2, 0.8, 1.3, 1.9, 0.45};
+    foreach (ready_edges[t]) begin
+      tag = $sformatf("EPOCH_CMD held behind a response, axi_rst_n, bready first high at edge %0d", ready_edges[t]);
+      wait_rebalancer_idle();
+      read_reg(REG_EPOCH_COUNT, epochs_before);
+      read_reg(REG_SWAP_COUNT, swaps_before);
+      access_behind_response(0, REG_EPOCH_CMD, 32'(100 + 37 * t), ready_edges[t], phases[t], rose_edge);
+      wait_rebalancer_idle();
+      read_reg(REG_EPOCH_COUNT, epochs);
+      read_reg(REG_SWAP_COUNT, swaps);
+      read_reg(REG_SPLIT_INDEX, index);
+      $display("NOTE %s: %s: bvalid %s, EPOCH_COUNT %0d to %0d", test_name, tag,
+               rose_edge > 0 ? $sformatf("rose at edge %0d", rose_edge) : "never rose", epochs_before, epochs);
+      if (index !== 32'(100 + 37 * t)) fail($sformatf("%s: SPLIT_INDEX %0d, its write's bvalid had risen", tag, index));
+      if (rose_edge > 0 && (epochs !== epochs_before + 1 || swaps !== swaps_before + 1)) begin
+        fail($sformatf("%s: bvalid rose at edge %0d, but EPOCH_COUNT went from %0d to %0d and SWAP_COUNT from %0d to %0d",
+                       tag, rose_edge, epochs_before, epochs, swaps_before, swaps));
+      end
+      if (rose_edge == 0 && (epochs !== epochs_before || swaps !== swaps_before)) begin
+        fail($sformatf("%s: the write's bvalid never rose, yet EPOCH_COUNT went from %0d to %0d and SWAP_COUNT from %0d to %0d",
+                       tag, epochs_before, epochs, swaps_before, swaps));
+      end
+    end
+  endtask

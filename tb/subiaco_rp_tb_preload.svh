@@ -136,6 +136,7 @@
     check_stats();
     latch_pairs("preloaded");
     latch_holds();
+    abandoned_latch_reads();
 
     // Tuples across each carry and into the limit, eight lanes in step
     for (int j = 0; j < N; j++) begin
@@ -241,4 +242,39 @@
     expect_reg(REG_REBAL_CYCLES, rebal + 32'h0000_FF00, "REBAL_CYCLES with 0xFF00 added");
     checkpoint("rebalance count", 1);
     rebalance_cycles_offset = 0;
+  endtask
+
+  // A read abandoned by axi_rst_n returns nothing, so it must not load the latch of its LO: a later
+  // HI read returns the upper bits of the last LO read whose rvalid rose. Each trial reads LO,
+  // changes the upper bits by preload, and holds a second LO read behind a waiting ID read when
+  // axi_rst_n is asserted.
+  task automatic abandoned_latch_reads();
+    int ready_edges [5];
+    real phases [5];
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [15:0] expected;
+    longint unsigned original;
+    int partition;
+    int rose_edge;
+    bit bank;
+    ready_edges = '{3, 1, 2, 4, 5};
+    phases = '{0.2, 0.8, 1.3, 1.9, 0.45};
+    bank = ref_model.count_sel;
+    foreach (ready_edges[t]) begin
+      partition = 11 + t;
+      original = ref_model.stats[bank][partition];
+      read_reg(REG_STAT_CUR + 12'(8 * partition), low);
+      preload_statistics(bank, partition, {~original[47:32], original[31:0]});
+      access_behind_response(1, REG_STAT_CUR + 12'(8 * partition), 32'h0, ready_edges[t], phases[t], rose_edge);
+      read_reg(REG_STAT_CUR + 12'(8 * partition + 4), high);
+      preload_statistics(bank, partition, original);
+      expected = rose_edge > 0 ? ~original[47:32] : original[47:32];
+      $display("NOTE %s: STAT_CUR_LO[%0d] read held behind a response, axi_rst_n, rready first high at edge %0d: rvalid %s",
+               test_name, partition, ready_edges[t], rose_edge > 0 ? $sformatf("rose at edge %0d", rose_edge) : "never rose");
+      if (high !== {16'b0, expected}) begin
+        fail($sformatf("STAT_CUR_HI[%0d] reads %h after a LO read abandoned by axi_rst_n (rready at edge %0d, rvalid %s), expected %h",
+                       partition, high, ready_edges[t], rose_edge > 0 ? "rose" : "never rose", expected));
+      end
+    end
   endtask

@@ -525,6 +525,8 @@
     checkpoint("counters");
 
     held_tuple_markers();
+    held_lane_statistics();
+    spray_stage_markers();
   endtask
 
   // DR-6: a lane idle across two and three swaps, then a heavy leaf; a tuple entering an idle
@@ -1031,6 +1033,8 @@
     start_traffic(100);
     run_until_sent();
     checkpoint("axi", 1);
+
+    axi_reset_behind_response();
   endtask
 
   // Everything at random: valid and ready patterns, keys, epochs by command and timer, key type
@@ -1490,5 +1494,187 @@
       keys.delete();
       for (int k = 0; k < 4; k++) keys.push_back(key_for_leaf(rng.below(LEAVES)));
       marker_behind_keys((attempt < 2) ? 7 : 0, keys, (attempt < 2) ? 4 : 9, 1, $sformatf("held tuple %0d", attempt));
+    end
+  endtask
+
+  // An epoch closed while lane 0 holds three tuples at its output, two in the top's output register
+  // and skid entry and one in the lane's output stage. The swap may come while the lane is held or
+  // wait for its release, since nothing bounds a rebalance under a held lane. Either way STAT_LAST
+  // is final once SWAP_COUNT has grown, so it must count all three, and the next epoch none.
+  localparam int HELD_SWAP_WAIT = 1500;
+
+  task automatic held_lane_statistics();
+    logic [31:0] data;
+    logic [31:0] epochs;
+    logic [31:0] swaps;
+    longint deadline;
+    bit swapped_held;
+    string tag;
+    watchdog_cycles = cycle + 20000;
+    tag = "lane 0 held across a rebalance";
+    reset_all();
+
+    // tout_ready[0] low from here on, then partitions 5, 6 and 7 on consecutive edges
+    @(negedge clk);
+    hold_from[0] = cycle + 1;
+    hold_to[0] = 64'sd1000000000;
+    key_queue[0].push_back(64'h2800_0000_0000_0000);
+    key_queue[0].push_back(64'h3000_0000_0000_0000);
+    key_queue[0].push_back(64'h3800_0000_0000_0000);
+    start_traffic(100);
+    run_until_sent();
+    wait_clk(60);
+    if (pending[0].size() != 3 || ref_model.tuples[0].size() != 0) begin
+      fail($sformatf("%s: %0d tuples of lane 0 in flight and %0d delivered, expected 3 and 0", tag,
+                     pending[0].size(), ref_model.tuples[0].size()));
+    end
+    if (pending[0].size() == 3 && (pending[0][1].in_cycle != pending[0][0].in_cycle + 1 ||
+                                   pending[0][2].in_cycle != pending[0][1].in_cycle + 1)) begin
+      fail($sformatf("%s: tin edges %0d, %0d and %0d are not consecutive", tag, pending[0][0].in_cycle,
+                     pending[0][1].in_cycle, pending[0][2].in_cycle));
+    end
+
+    // Epoch 1 by command, SWAP_COUNT polled while lane 0 stays held
+    epoch_command();
+    deadline = cycle + HELD_SWAP_WAIT;
+    swaps = 0;
+    while (swaps == 0 && cycle < deadline) read_reg(REG_SWAP_COUNT, swaps);
+    swapped_held = swaps != 0;
+    $display("NOTE %s: %s, SWAP_COUNT %0d after %0d cycles with lane 0 held", test_name, tag, swaps,
+             cycle - (deadline - HELD_SWAP_WAIT));
+
+    // No swap while held: after the release the swap must follow within the bound of a rebalance
+    // with no lane held
+    if (!swapped_held) begin
+      @(negedge clk);
+      hold_to[0] = cycle + 1;
+      deadline = cycle + MARKER_TO_SWAP_MAX + 200;
+      while (swaps == 0 && cycle < deadline) read_reg(REG_SWAP_COUNT, swaps);
+      if (swaps == 0) fail($sformatf("%s: no swap within %0d cycles of lane 0's release", tag, MARKER_TO_SWAP_MAX + 200));
+    end
+    for (int p = 5; p < 8; p++) begin
+      read_reg(REG_STAT_LAST + 12'(8 * p), data);
+      if (data !== 32'd1) begin
+        fail($sformatf("%s: STAT_LAST_LO[%0d] reads %0d once SWAP_COUNT is %0d, lane 0 %s, expected 1", tag, p, data,
+                       swaps, swapped_held ? "still held" : "released"));
+      end
+    end
+    expect_reg(REG_LAST_TOTAL_LO, 32'd3, "LAST_TOTAL_LO of the epoch closed behind lane 0");
+
+    // Epoch 2 sends nothing, so none of lane 0's tuples may count in its bank
+    epoch_command();
+    deadline = cycle + HELD_SWAP_WAIT;
+    epochs = 0;
+    while (epochs < 2 && cycle < deadline) read_reg(REG_EPOCH_COUNT, epochs);
+    if (epochs != 2) fail($sformatf("%s: EPOCH_COUNT %0d after the second command, expected 2", tag, epochs));
+    @(negedge clk);
+    if (swapped_held) hold_to[0] = cycle + 1;
+    wait_clk(60);
+    for (int p = 5; p < 8; p++) begin
+      read_reg(REG_STAT_CUR + 12'(8 * p), data);
+      if (data !== 32'd0) begin
+        fail($sformatf("%s: STAT_CUR_LO[%0d] reads %0d in epoch 2, which sent no tuple, expected 0", tag, p, data));
+      end
+    end
+    wait_swaps(2);
+    checkpoint(tag, 1);
+  endtask
+
+  // EPOCH_CMD timed so that the marker edge falls exactly at the tin handshake of the lane's last
+  // key, one cycle after the key before it, with the other keys 4 cycles apart. The lane is held
+  // from the start and released release_after cycles after its last handshake.
+  task automatic marker_at_last_key(int lane, logic [63:0] keys [$], int release_after, string tag);
+    longint start;
+    longint last_push;
+    longint command_at;
+    longint marker_edge;
+    longint last_in;
+    int count;
+    count = keys.size();
+    align_phase();
+    start = cycle;
+    hold_from[lane] = start;
+    hold_to[lane] = 64'sd1000000000;
+
+    // Marker edge at start + command_at + write_latency + K_CMD, last handshake at
+    // start + last_push + queue_latency
+    last_push = write_latency + K_CMD - queue_latency;
+    command_at = 0;
+    while (last_push - 1 - 4 * (count - 2) < 0) begin
+      last_push += 4;
+      command_at += 4;
+    end
+    fork
+      begin
+        while (cycle < start + command_at) @(negedge clk);
+        epoch_command();
+        marker_edge = bvalid_cycle + K_CMD;
+      end
+      begin
+        for (int k = 0; k < count; k++) begin
+          while (cycle < start + last_push - ((k == count - 1) ? 0 : 1 + 4 * (count - 2 - k))) @(negedge clk);
+          key_queue[lane].push_back(keys[k]);
+        end
+      end
+    join
+
+    while (cycle < start + last_push + queue_latency + release_after) sync_markers();
+    @(negedge clk);
+    hold_to[lane] = cycle + 1;
+    wait_swaps(swaps_seen + 1, 3000);
+    checkpoint(tag);
+    last_in = ref_model.tuples[lane][$].in_cycle;
+    if (marker_edge != last_in || ref_model.tuples[lane][$ - 1].in_cycle != last_in - 1) begin
+      fail($sformatf("%s: tin edges %0d and %0d for the last two keys, marker edge %0d, aimed at the last", tag,
+                     ref_model.tuples[lane][$ - 1].in_cycle, last_in, marker_edge));
+    end
+  endtask
+
+  // DR-3 at the spray stage. The last tuple of the closed epoch passes the spray stage with nothing
+  // else of its epoch in the lane, the two tuples ahead of it waiting in the top's output register
+  // and skid entry. The first tuple of the new epoch follows at once and fills the lane's skid
+  // entry, so the lane holds with the counter write of the last one pending and must not report
+  // drained before its release. Every lane closes both count selects in turn, the others idle.
+  // LAST_TOTAL is held to STAT_LAST of the partitions that the tuples since the last attempt took,
+  // which are all that the closed epoch can have counted.
+  task automatic spray_stage_markers();
+    logic [63:0] keys [$];
+    logic [31:0] data;
+    logic [31:0] total;
+    logic [PARTITIONS-1:0] taken;
+    longint window_start;
+    longint sum;
+    string tag;
+    watchdog_cycles = cycle + 40000;
+    window_start = cycle;
+    measure_latencies(0);
+    for (int j = 0; j < N; j++) begin
+      for (int attempt = 0; attempt < 2; attempt++) begin
+        tag = $sformatf("spray stage, lane %0d, attempt %0d", j, attempt);
+        keys.delete();
+        keys.push_back(key_for_leaf(rng.below(LEAVES)));
+        keys.push_back(key_for_leaf(rng.below(LEAVES)));
+        keys.push_back(key_for_leaf(attempt));
+        keys.push_back(key_for_leaf(rng.below(LEAVES)));
+        marker_at_last_key(j, keys, 100, tag);
+
+        taken = '0;
+        for (int lane = 0; lane < N; lane++) begin
+          foreach (ref_model.tuples[lane][k]) begin
+            if (ref_model.tuples[lane][k].in_cycle >= window_start) taken[ref_model.tuples[lane][k].part] = 1'b1;
+          end
+        end
+        sum = 0;
+        for (int p = 0; p < PARTITIONS; p++) begin
+          if (!taken[p]) continue;
+          read_reg(REG_STAT_LAST + 12'(8 * p), data);
+          sum += longint'(data);
+        end
+        read_reg(REG_LAST_TOTAL_LO, total);
+        if (longint'(total) != sum) begin
+          fail($sformatf("%s: LAST_TOTAL %0d, the statistics of the same epoch sum to %0d", tag, total, sum));
+        end
+        window_start = ref_model.tuples[j][$ - 1].in_cycle + 1;
+      end
     end
   endtask
