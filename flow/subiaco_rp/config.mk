@@ -31,6 +31,11 @@ export TOP_M5_STRAP_PITCH = 5.4
 # In the bands a rail meets a stack at every fourth column instead
 export TOP_SOUTH_STACK_SHARE = 4
 export TOP_NORTH_STACK_SHARE = 4
+# The first three rows along the tuple pins hold the ports' buffers and the repeaters of their
+# wires, which drew 1.9 mW from the edge rail alone between x = 60 and 320 um and left 3.4% of
+# static drop there with a stack every 21.6 um. Their rails keep a stack at every other column.
+export TOP_SOUTH_EDGE_ROWS = 3
+export TOP_SOUTH_EDGE_STACK_SHARE = 2
 export POST_PDN_TCL = $(FLOW_DIR)/subiaco_rp/pdn_stacks.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

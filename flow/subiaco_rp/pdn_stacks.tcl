@@ -3,7 +3,9 @@
 # in a strap column, where a stack takes M4 tracks at each rail; a column now takes half as many.
 # Each rail still meets a strap of its net at every second column, and the top's own cells draw
 # about 33 mW in all. In the bands, where the last edges over capacity lay, a rail keeps a stack at
-# every TOP_SOUTH_STACK_SHARE or TOP_NORTH_STACK_SHARE column.
+# every TOP_SOUTH_STACK_SHARE or TOP_NORTH_STACK_SHARE column. The rails of the first
+# TOP_SOUTH_EDGE_ROWS rows feed the tuple ports' buffers and keep one at every
+# TOP_SOUTH_EDGE_STACK_SHARE column.
 
 set block [ord::get_db_block]
 set row_box [[lindex [$block getRows] 0] getBBox]
@@ -74,6 +76,8 @@ foreach name {VDD VSS} {
     set rail [expr { int(round(double($yc - $core_y) / $row_height)) / 2 }]
     if { $yc > $lane_north } {
       set share $::env(TOP_NORTH_STACK_SHARE)
+    } elseif { $yc < $core_y + $::env(TOP_SOUTH_EDGE_ROWS) * $row_height } {
+      set share $::env(TOP_SOUTH_EDGE_STACK_SHARE)
     } elseif { $yc < $lane_south } {
       set share $::env(TOP_SOUTH_STACK_SHARE)
     } else {
