@@ -181,12 +181,19 @@ route_overflow = OVERFLOW_ODB=$(call layout_results,$(1))/5_1_grt.odb $(2) $(LAY
 .PHONY: check-overflow check-overflow-bad
 check-overflow: check-overflow-rp_lane check-overflow-subiaco_rp
 
+# An overflow that signoff/pending lists under check-overflow-LEVEL is printed and passes; a listed
+# level without overflow fails until its row goes.
 check-overflow-%: $(LAYOUT_ROOT)/build/%/reports/grt_WC.rpt
 	@mkdir -p $(LAYOUT_ROOT)/build/$*/reports
-	@if $(call route_overflow,$*,,$(LAYOUT_ROOT)/build/$*/reports/route_overflow.log); then \
+	@listed="$$(grep -s '^check-overflow-$*[[:space:]]' $(LAYOUT_ROOT)/signoff/pending)"; \
+	log=$(LAYOUT_ROOT)/build/$*/reports/route_overflow.log; \
+	if $(call route_overflow,$*,,$$log); then \
 		echo "$*: global route leaves no overflow"; \
+		if [ -n "$$listed" ]; then echo "$*: no overflow, but signoff/pending still lists it" >&2; exit 1; fi; \
+	elif [ -n "$$listed" ] && grep -q '^OVERFLOW CHECK DONE' $$log; then \
+		echo "$*: global route overflow, listed in signoff/pending:"; grep 'GRT-1276\|GRT-9010' $$log; \
 	else echo "$*: global route overflow or no verdict:"; \
-		grep 'GRT-1276\|GRT-9010\|rror' $(LAYOUT_ROOT)/build/$*/reports/route_overflow.log; exit 1; fi
+		grep 'GRT-1276\|GRT-9010\|rror' $$log; exit 1; fi
 
 check-overflow-bad: $(LAYOUT_ROOT)/build/rp_lane/reports/grt_WC.rpt
 	@mkdir -p $(LAYOUT_ROOT)/build/overflow_bad
