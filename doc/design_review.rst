@@ -37,8 +37,10 @@ where that run has not been made yet.
        19 tuples per lane were missing from T, and their late writes raced pass 2's clears.
      - serious
      - Every drained flag carries the select it refers to, and the rebalancer waits for the closed
-       select's flag.
-     - bench runs ``workload`` (full traffic) and ``markers`` (backpressure)
+       select's flag. The count drain flag also covers the lane's output register and skid entry,
+       where the statistics count a tuple.
+     - bench runs ``workload`` (full traffic), ``markers`` (backpressure) and ``held_lane`` (a lane
+       held across the rebalance, which failed before that, run 145)
    * - DR-4
      - Uniform map, tuple C (key 0) waiting on the remap output and tuple D (leaf 496) behind it.
        A re-read during the hold replaced C's word, and C left with partition 31 instead of 0.
@@ -67,8 +69,10 @@ where that run has not been made yet.
      - serious
      - Lanes report paused and empty only after init done. Core-side accesses get SLVERR during
        reset and initialization. A separate ``axi_rst_n`` resets only the AXI4-Lite handshake
-       state. The specification gives each reset alone and together, with its minimum length.
-     - bench runs ``resets`` and ``reset_transfer``
+       state, and no access held at the handshake acts once it has reached it. The specification
+       gives each reset alone and together, with its minimum length.
+     - bench runs ``resets``, ``reset_transfer`` and ``axi`` (a write held behind its response at
+       ``axi_rst_n``, which failed before that, run 145)
    * - DR-8
      - At 2.5 to 3 W/mm2 over the lane row, a 50 um bump pitch gave a top drop of about 2.0 to 2.5%,
        and 1% inside the lane was five times what a block shows.

@@ -10,28 +10,31 @@ its clocks, resets, scan and AXI4-Lite ports are on the west edge. Inside it sta
 hardened lanes (planned 8). This note gives what the chip must provide and what it gets back. The
 ports and registers are specified in the Subiaco-RP interface.
 
-Release 1.3
+Release 1.4
 ===========
 
-Release 1.3 changes only the lane's binary64 key map (Subiaco-RP specification, Key normalization
-and Release 1.3 engineering change). For chip integration:
+Release 1.4 mends the statistics of a lane held across a rebalance and a write held behind its
+response when ``axi_rst_n`` is asserted, and times ``scan_en`` in the ``shift`` mode (Subiaco-RP
+specification, Statistics and Scan). Both levels are synthesized and laid out anew from sources
+that hold release 1.3's key map. For chip integration:
 
 .. list-table::
    :header-rows: 1
    :widths: 34 66
 
    * - Item
-     - Release 1.3 against release 1.2
-   * - Top layout, outline, ports, pins and pin order
-     - unchanged: the top's routed database is release 1.2's
+     - Release 1.4 against release 1.3
+   * - Outline, ports, pin order and pin positions
+     - unchanged: 546.48 x 273.24 um, the pin table of release 1.2
    * - Registers, ``ID`` (0x52500008), latency, port budgets and loads
      - unchanged; ``ID`` does not tell the releases apart
-   * - Power feed, clocks, clock arrivals, resets and scan
-     - unchanged as given below; the lanes' scan chains keep their order and length
-   * - Lane views (LEF, Liberty and SPEF at SS, TT and FF), lane netlist and lane GDS
-     - new, written from the changed lane; the LEF is equal to release 1.2's
-   * - The block's GDS
-     - merged again with the new lane GDS; the hand-off of release 1.3 replaces release 1.2's
+   * - ``scan_en``
+     - timed in ``shift`` with a budget of 1.25 ns at the block's port (section Scan); the
+       block's and the lanes' Liberty views carry its setup and hold arcs
+   * - Layout, netlists, views (LEF, Liberty and SPEF at SS, TT and FF) and GDS of both levels
+     - new; power, drop and clock arrivals as given below
+   * - Power grid
+     - the rails of the first three rows along the south edge meet a via stack every 10.8 um
 
 Power feed
 ==========
@@ -41,24 +44,24 @@ must lie on a 40 um grid over the whole block, with the VDD and VSS grids offset
 axes, and each bump must feed the M9 straps under a 16 um pad. These pads are the block's sources
 in its static drop check.
 
-.. list-table:: Power and drop, measured (run 115, commit f8b99d3)
+.. list-table:: Power and drop, measured (run 155, commit 0a3e16f)
    :header-rows: 1
    :widths: 46 54
 
    * - Item
      - Figure
    * - Power of one lane, TT, workload run activity, 2 mW per SRAM on top of its Liberty power
-     - 90.0 mW
+     - 90.1 mW
    * - Power of the block, lanes included
-     - 753.5 mW, about 1,076 mA per rail at 0.7 V
+     - 754.2 mW, about 1,077 mA per rail at 0.7 V
    * - Bumps over the block
      - 91 VDD and 78 VSS on the 40 um grids
    * - Current per bump (block power over the bumps of a rail)
      - about 11.8 mA (VDD), 13.8 mA (VSS)
    * - Static drop inside a lane (its own run, fed at its M6 pins)
-     - 0.49% on VDD, 0.52% on VSS (3.7 mV), against 0.75%
-   * - Static drop from the bumps to the lanes' pins
-     - 2.17% on VDD (15.2 mV), 2.13% on VSS (14.9 mV), against 2.25%
+     - 0.53% on VDD, 0.52% on VSS (3.7 mV), against 0.75%
+   * - Static drop from the bumps to the top's cells and the lanes' pins
+     - 1.73% on VDD (12.1 mV), 2.00% on VSS (14.0 mV), against 2.25%
 
 The drop check adds the 2 mW per SRAM of the specification to each SRAM's own Liberty power, so
 each SRAM loads the grid with about 7 mW, and the figures above are conservative. The 3% static
@@ -83,7 +86,7 @@ tree must be balanced to that arrival: it is the insertion delay that the block 
 Sign-off and flat timing both take, for each clock and corner, the top register whose arrival lies
 nearest the mean of the top's registers, lane registers left out.
 
-.. list-table:: Clock arrival at the port registers, from the clock port (runs 115 and 118, commit f8b99d3)
+.. list-table:: Clock arrival at the top's registers, from the clock port (run 155, commit 0a3e16f)
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -92,20 +95,19 @@ nearest the mean of the top's registers, lane registers left out.
      - TT
      - FF
    * - ``clk``
-     - 541.5 ps
-     - 407.9 ps
-     - 332.5 ps
+     - 517.5 ps
+     - 398.0 ps
+     - 330.0 ps
    * - ``axi_clk``
-     - 533.4 ps
-     - 399.9 ps
-     - 322.2 ps
+     - 509.4 ps
+     - 370.6 ps
+     - 290.1 ps
 
-The figures are the arrivals at the reference registers in flat timing of the signed-off layout,
-the average of early and late, from the clock ports with ideal input edges (SS and FF in
-``make signoff``, TT in a run of the same script at TT). Inside the block the ``axi_clk``
-registers see their clock about 4 ps before the ``clk`` registers at FF on average (316.7 against
-320.4 ps, the clock tree measures of run 115), which the block's own timing covers; at the ports
-the two clocks must still be in phase, as above.
+The figures are sign-off's mean clock arrival at the top's own registers, the average of early
+and late, from the clock ports with ideal input edges. Inside the block the ``axi_clk`` registers
+see their clock about 32 ps before the ``clk`` registers at FF on average (290.4 against 322.2 ps,
+the clock tree measures of run 155), which the block's own timing covers; at the ports the two
+clocks must still be in phase, as above.
 
 
 Resets
@@ -250,7 +252,7 @@ operation. There are 8N + 8 chains, 72 for eight lanes.
      - the top's ``axi_clk`` flip-flops, 1,302
 
 With the longest chain at 1,885 flip-flops, a full load or unload takes 1,885 shift
-cycles, 9.4 us at 200 MHz. The lengths are those of the signed-off build (run 87 of the runs
+cycles, 9.4 us at 200 MHz. The lengths are those of the signed-off build (run 155 of the runs
 table), as the project's scan check and scan shift simulation read them.
 
 Chains are stitched by placement order and never cross a lane boundary. Every flip-flop of a chain

@@ -234,7 +234,7 @@ alone changes no register.
      - 0
      - [0] ``pause``, [2:1] ``key_type`` (0 unsigned, 1 signed, 2 IEEE 754 binary64, 3 string
        prefix); for type 2, minus zero sorts as plus zero and every NaN as one NaN above plus
-       infinity (release 1.3)
+       infinity
    * - 0x008
      - ``STATUS``
      - RO
@@ -342,12 +342,10 @@ every tuple that enters a lane after ``pause`` is cleared. Splitters are in the 
 space, and a heap index maps to the levels as 0 to 30 (flip-flops, levels 0 to 4), 31 to 62
 (level 5), 63 to 126 (level 6), 127 to 254 (level 7) and 255 to 510 (level 8).
 
-Release 1.3 changes the normalized key of binary64 keys alone (Subiaco-RP specification, key
-normalization). Both zeros normalize to 0x8000_0000_0000_0000 and every NaN, of either sign and
+For binary64 keys both zeros normalize to 0x8000_0000_0000_0000 and every NaN, of either sign and
 with any payload, to 0xFFF8_0000_0000_0000, so the keys of each class take one leaf whatever the
-splitters. Every other key, the tuple that leaves the block, the registers and ``ID``
-(0x52500008) are as in release 1.2. ``ID`` does not tell the two releases apart, because release
-1.3 replaces release 1.2 as the hand-off.
+splitters (Subiaco-RP specification, key normalization). ``ID`` reads 0x52500008 in every release
+and does not tell them apart, because each release replaces the one before as the hand-off.
 
 Each statistics count saturates at 2^48 - 1. Every ``LO`` register has its own latch for the
 upper bits, so reads of other partitions between a ``LO`` and its ``HI`` do no harm. A latch reads

@@ -76,10 +76,10 @@ Key normalization
 -----------------
 
 The normalizer maps the key so that unsigned order of the result is the order of the key type
-(``CTRL.key_type``). This section gives the map of release 1.3, which replaces release 1.2 as the
-hand-off. The two releases differ only in the binary64 keys that the query engine treats as equal.
+(``CTRL.key_type``). Since release 1.3 the binary64 keys that the query engine treats as equal
+share one image, which is the only difference from release 1.2's map.
 
-.. table:: Key types (release 1.3)
+.. table:: Key types
 
    ====  ==========================  ===================================================
    Code  Type                        Normalized key
@@ -133,10 +133,10 @@ through 0x000F_FFFF_FFFF_FFFE, or to 0xFFF0_0000_0000_0001 through 0xFFFF_FFFF_F
 0xFFF8_0000_0000_0000. A leaf that holds only such images gets no binary64 key. Equal images are
 also why the order of binary64 keys is no longer strict: a bench that checks it allows equality.
 
-Release 1.3 changes nothing else. Ports, the register map with ``ID``, the latency, the other key
-types, the splitter format, the flip-flops and the top are as released. ``ID`` still reads
-0x52500008, so software cannot tell release 1.3 from release 1.2. Release 1.3 replaces release 1.2
-as the hand-off, and no system is meant to hold both.
+Release 1.3 changed nothing else. Ports, the register map with ``ID``, the latency, the other key
+types and the splitter format are as in release 1.2. ``ID`` reads 0x52500008 in every release, so
+software cannot tell the releases apart. Each release replaces the one before as the hand-off, and
+no system is meant to hold two.
 
 Splitter search
 ---------------
@@ -778,10 +778,11 @@ from a report, a review finding or a failing test, and its commit names that rea
 Release 1.3 engineering change
 ==============================
 
-Release 1.3 changes only the binary64 key map in lane cycle 1 (section Key normalization). It is
-made as an engineering change on release 1.2. The frozen RTL, testbench, flow scripts and settings
-stay as they are, so ``make`` still builds release 1.2's databases. The change is a set of patches
-that ``make eco-copy`` applies to a copy under ``build/eco``, in this order.
+Release 1.3 changed only the binary64 key map in lane cycle 1 (section Key normalization). It was
+made as an engineering change on release 1.2, built at commit 45906a2, and this section describes
+that build. From release 1.4 on the sources hold the change, and both levels are synthesized and
+laid out in full, so the patches and change scripts below run only at that commit. The change is a
+set of patches that ``make eco-copy`` applied to a copy under ``build/eco``, in this order.
 
 .. table:: Patches of release 1.3
 

@@ -6,11 +6,10 @@ The top-level testbench (``tb/``) drives all eight lanes and the AXI4-Lite port 
 and checks every output tuple, register read and figure against its own SystemVerilog reference
 of the specification and against the vectors that the Python reference model (``model/``) writes
 into ``tests/cases``. It runs in Verilator through the sign-off command, twelve runs of about
-210,000 ``clk`` cycles together, and the lane is tested where it stands in the top. The sign-off
-command measured 14.9 s of simulation for them at the top and 15.0 s at the lane in the runs of the
-table below, against the 40 s that the design descriptions allow. The figure varies with the
-machine's load. The runs of commit b0286dc, with 9% fewer cycles, measured 21.8 s, which scales to
-about 24 s now.
+245,000 ``clk`` cycles together, and the lane is tested where it stands in the top. The sign-off
+command measured 25.3 s of simulation for them at the top and 29.0 s at the lane in the whole runs
+of run 155, against the 40 s that the design descriptions allow, with other runs beside them. The
+figure varies with the machine's load.
 
 .. list-table:: Bench runs
    :header-rows: 1
@@ -140,7 +139,7 @@ once and says that it needs the preload top.
        ``rready`` first high at edges 1 to 5, after which HI returns the upper bits of the last LO
        read whose ``rvalid`` rose
 
-The run passes at commit f0f2089 in Verilator and in the four-state simulator, in 18,393 cycles. It
+The run passes in the four-state simulator at commit 0a3e16f (run 155), in 20,257 cycles. It
 failed, as it must, on four changed copies of the RTL: statistics without the saturation, leaf
 counters without the saturation, the latch of ``STAT_LAST_HI[4]`` open in every cycle, and the
 cycle count without its carry into bit 16. ``make saturation-check`` runs it in CI and in
@@ -162,21 +161,19 @@ Coverage and mutants
      - Control mutants caught (bar 14 of 20)
      - Run, commit
    * - ``subiaco_rp``
-     - 99.5% (866 of 870)
-     - 99.1% (326 of 329)
+     - 99.5% (873 of 877)
+     - 99.1% (329 of 332)
      - 28 of 30
      - 19 of 20
-     - ``build/signoff/subiaco_rp.bench``, f0f2089
+     - whole run of run 155, 0a3e16f
    * - ``rp_lane``
-     - 100% (223 of 223)
-     - 98.7% (75 of 76)
+     - 100% (230 of 230)
+     - 98.7% (78 of 79)
      - 29 of 30
      - 19 of 20, one more proved equivalent
-     - ``build/signoff/rp_lane.bench``, f0f2089
+     - whole run of run 155, 0a3e16f
 
-Both runs are ``signoff run --only lock,design,bench,coverage,mutants`` with that ``--out``. Against
-the same runs at b0286dc the lane's control mutants went from 18 to 19 of 20, because the ``keys``
-run now catches mutant 109. The lines and branches left are the saturation of a leaf counter
+The lines and branches left are the saturation of a leaf counter
 (``rp_counters``) and of a statistics count (``rp_stats``) and the carry into bit 16 of the
 rebalancer's cycle count, which its 572-cycle passes never reach. The saturation run reaches all
 three on the RTL.
@@ -269,11 +266,12 @@ New checks seen to fail
 Release 1.3
 ===========
 
-Release 1.3 changes the binary64 key map (Subiaco-RP specification, Key normalization). Its bench,
-vectors, model and RTL are patches in ``eco/`` on the frozen files, which ``make eco-copy``
-applies to a copy under ``build/eco``. The release 1.3 sign-off configurations of both levels name
-that copy, and CI runs their lock, design and bench checks, the patched model's tests and the check
-of the patched vectors.
+Release 1.3 changed the binary64 key map (Subiaco-RP specification, Key normalization). Its bench,
+vectors, model and RTL were patches in ``eco/`` on the frozen files, applied to a copy under
+``build/eco`` and checked by release 1.3's own sign-off configurations. From release 1.4 on the
+sources hold these patches, so the bench, vectors, model and RTL below are the project's own files
+and the configurations ``rp_lane`` and ``subiaco_rp`` run them. The patches, the copy and release
+1.3's configurations run only at commit 45906a2.
 
 The patched bench keeps the twelve runs and puts the new cases into ``keys`` and ``mixed``.
 
@@ -437,7 +435,7 @@ draw now catches 27 of 30 in the lane and 26 of 30 at the top, two more proved e
        13 and fails on it.
 
 The patched bench fails on release 1.2's RTL in ``keys`` and ``mixed`` and passes the other ten
-runs, which never use key type 2 (run 127, and ``make eco-rtl12-bench`` in CI).
+runs, which never use key type 2 (run 127, and ``make eco-rtl12-bench`` in CI at commit 45906a2).
 
 Release 1.3's layout
 --------------------
@@ -447,8 +445,8 @@ in their whole runs, and gate-level simulation and both equivalence checks on th
 netlist. On release 1.3's build ``make eco-signoff-scripts`` runs the scan shift simulation through
 every chain of the changed lane and of the top with it, the four-state reset check on the patched
 RTL, flat timing in both modes at SS and FF, and the layout, overflow, SLVT and Vt mix checks. All
-passed in run 139. CI proves the changed lane's netlist equal to the patched RTL with the
-equivalence checker on every run.
+passed in run 139. From release 1.4 on both levels are laid out in full from the sources, and
+these checks run as the base flow's.
 
 Known gaps
 ==========
