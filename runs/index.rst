@@ -1761,9 +1761,163 @@ overflow until a level is routed, and global routing's overflow after. Cells exc
      - 0
      - as run 139
      - as run 139
+   * - 144
+     - 54815bd, clean clone
+     - rp_lane
+     - make signoff: whole run, SIGNOFF PASS (release 1.3's sources folded in, RTL before the mends)
+     - +48.8
+     - 0
+     - +7.7
+     - 4
+     - 0
+     - 3,592.9
+     - 20,685
+   * - 144
+     - as above
+     - subiaco_rp
+     - make signoff: whole run, SIGNOFF FAIL on slack (tout_ready[1] to clockgate$_80/ENA) and drop (3.38% VDD, 3.04% VSS at the edge rails along the tuple pins)
+     - -1.0
+     - -0.002
+     - +12.1
+     - 2
+     - 0
+     - 10,443.1
+     - 68,845
+   * - 145
+     - 44c9922's bench on ce7eaa1's RTL
+     - both
+     - sign-off design and bench: held_lane and axi fail at both configurations, the other ten runs pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 146
+     - b80fc49 on run 144's layout
+     - both
+     - sign-off timing with scan_en timed in shift: from scan_en +1.40 ns (lane) and +1.80 ns (top) setup at SS, +62 and +111 ps hold at FF
+     - as run 144
+     - as run 144
+     - as run 144
+     - as run 144
+     - as run 144
+     - as run 144
+     - as run 144
+   * - 147
+     - 657fab2, routed repair aim 30 ps
+     - subiaco_rp
+     - routed; sign-off slack and drop: drop 2.32% on VDD, fails
+     - +4.1
+     - 0
+     - +12.0
+     - 3
+     - not read
+     - not read
+     - not read
+   * - 148
+     - 45e1ace, rails of the first 4 rows with a stack at every other column
+     - subiaco_rp
+     - routed; sign-off slack and drop: 2.01%
+     - +15.0
+     - 0
+     - +12.7
+     - 20
+     - not read
+     - not read
+     - not read
+   * - 149
+     - 45e1ace, the same for the first 2 rows
+     - subiaco_rp
+     - routed; sign-off drop: 2.65% VDD, 2.81% VSS, fails
+     - +24.4 (flow)
+     - not read
+     - not read
+     - 8
+     - not read
+     - not read
+     - not read
+   * - 150
+     - 45e1ace, the first 4 rows at every third column
+     - subiaco_rp
+     - routed
+     - +24.2 (flow)
+     - not read
+     - not read
+     - 22
+     - not read
+     - not read
+     - not read
+   * - 151
+     - 44c9922, M3 ties in the first 4 rows instead of stacks
+     - subiaco_rp
+     - routed
+     - +24.2 (flow)
+     - not read
+     - not read
+     - 32
+     - not read
+     - not read
+     - not read
+   * - 152
+     - 44c9922, run 149 and 30% density beside the south band's sparse middle
+     - subiaco_rp
+     - routed
+     - -29.4 (flow)
+     - not read
+     - not read
+     - 55
+     - not read
+     - not read
+     - not read
+   * - 153
+     - 44c9922, that density limit alone
+     - subiaco_rp
+     - routed
+     - -50.3 (flow)
+     - not read
+     - not read
+     - 18
+     - not read
+     - not read
+     - not read
+   * - 154
+     - 44c9922, rails of the first 3 rows with a stack at every other column
+     - subiaco_rp
+     - routed; sign-off slack and drop: 1.86%
+     - +23.1
+     - 0
+     - +12.6
+     - 2
+     - 0
+     - 10,512.5
+     - 70,308
+   * - 155
+     - 0a3e16f, clean clone
+     - rp_lane
+     - make signoff: whole run, SIGNOFF PASS
+     - +43.8
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 3,519.2
+     - 19,748
+   * - 155
+     - as above
+     - subiaco_rp
+     - make signoff: whole run, SIGNOFF PASS; own scripts pass, the top's overflow listed
+     - +23.1
+     - 0
+     - +12.6
+     - 2 (listed)
+     - 0
+     - 10,512.5
+     - 70,308
 
 Records: :doc:`01_first_synthesis`, :doc:`02_first_placement`, :doc:`03_placement_closure`,
 :doc:`04_first_mutants`, :doc:`05_first_route`, :doc:`06_first_full_pass`, :doc:`07_closure`,
 :doc:`08_overflow`, :doc:`09_placement_read_back`, :doc:`10_outline_1_2`,
 :doc:`11_release_1_3_function`,
-:doc:`12_release_1_3_layout`.
+:doc:`12_release_1_3_layout`, :doc:`13_release_1_4`.
