@@ -1,4 +1,4 @@
-Runs 144 to 158: release 1.4, two mends, scan_en in shift mode and a new layout of both levels
+Runs 144 to 159: release 1.4, two mends, scan_en in shift mode and a new layout of both levels
 ==============================================================================================
 
 Release 1.4 mends two faults, times ``scan_en`` in the ``shift`` mode at both levels and lays out
@@ -78,16 +78,17 @@ now aims at 30 ps (commit fb98cc1).
 The drop stood on the rails of the first rows along the tuple pins alone: 3.38% on the edge VDD
 rail, 1.35% on the next and about 0.2% from the fifth row up, between x = 90 and 300 um. The ports'
 buffers and the repeaters of their wires drew 1.9 mW from the edge rail between x = 60 and 320 um,
-against 0.2 mW in the rows above, and each of these rails met a via stack every 21.6 um. The
+1.0 mW from the next and 0.2 mW or less from each rail from the fifth row up, and each of these
+rails met a via stack every 21.6 um. The
 overflow check, run after the failed sign-off, found 4 gcell edges over in the lane and 2 at the
 top.
 
 Closing the top (runs 147 to 154)
 ---------------------------------
 
-Each run built both levels from a clean clone and ran sign-off's slack and drop checks on the top
-alone, and the overflow check on both. The lane of runs 147 to 154 is the mended one and has no
-overflow. Setup and hold are the flow's at the routed stage and sign-off's.
+Each run built both levels from a clean clone and ran the overflow check on both. Runs 147, 148,
+149 and 154 also ran sign-off's slack or drop checks on the top alone. The lane of runs 147 to 154
+is the mended one and has no overflow. Setup is the flow's at the routed stage and sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -100,7 +101,7 @@ overflow. Setup and hold are the flow's at the routed stage and sign-off's.
      - Drop, worst rail
      - Top overflow (edges)
    * - 147
-     - mended RTL, repair aim 30 ps
+     - mended RTL (657fab2), repair aim 30 ps
      - +25.3 / +4.1
      - +12.0
      - 2.32% VDD, edge rail at x = 99 um
@@ -222,4 +223,33 @@ with the top's listed row, the bump feed points, SLVT, flat timing in both modes
 with its planted miss, and the Vt mix (lane RVT 96.6%, top RVT 84.2% of cell area). The lane's
 hold of +7.3 ps is also flat timing's worst, inside a lane.
 
-TOP_RELEASE_PLACEHOLDER
+Release, hand-off and CI (runs 156 to 159)
+------------------------------------------
+
+``make release`` on run 155's build (run 156, 56 minutes) passed both levels' release runs, with
+every figure within 2% of the record (``runs/excerpts/rp_lane_release.txt`` and
+``subiaco_rp_release.txt``):
+
+::
+
+    SIGNOFF PASS rp_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS subiaco_rp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make handoff`` on the same build at f5b822c, which only adds these records to 0a3e16f (run 157,
+12 minutes), ended with exit 0. The pin tables of both levels equal the committed ones, so pins
+and pin order are release 1.2's; the manifest names both whole runs as PASS with every input as
+the checkout holds it; and the standalone constraints give sign-off's port slacks exactly in both
+modes at SS and FF (``runs/excerpts/handoff.txt``).
+
+CI on a clean clone with an empty HOME passed in 38.7 minutes while ``make signoff`` ran beside it
+(run 158), and in 26.6 minutes alone on a clean clone of 3cd6110 (run 159), within the aim of 30.
+Release 1.3's steps, which ran beside the top's layout, are gone from it.
+
+What was not done
+-----------------
+
+- The top's overflow of 2 gcell edges stays, listed. A taller south band would add tracks where
+  the edges lie, but the outline was kept, because it sets every pin position of the scan engine's
+  side and the project's area goal.
+- The drop runs 150 to 153 were judged on overflow and timing alone; their drop was not read.
+- Release 1.3's change scripts were not run at this commit. They run at 45906a2.

@@ -1915,6 +1915,50 @@ overflow until a level is routed, and global routing's overflow after. Cells exc
      - 0
      - 10,512.5
      - 70,308
+   * - 156
+     - 0a3e16f, run 155's build
+     - both
+     - make release: rp_lane and subiaco_rp SIGNOFF PASS, record within 2%, 56 minutes
+     - as run 155
+     - as run 155
+     - as run 155
+     - as run 155
+     - as run 155
+     - as run 155
+     - as run 155
+   * - 157
+     - f5b822c (run 155's build)
+     - both
+     - make handoff: views, package, manifest (both whole runs PASS), pin tables equal to the committed ones, standalone constraints' port slacks equal sign-off's, 12 minutes
+     - as run 155
+     - as run 155
+     - as run 155
+     - as run 155
+     - as run 155
+     - as run 155
+     - as run 155
+   * - 158
+     - 0a3e16f, clean clone, empty HOME
+     - both
+     - CI (make test) passed, 38.7 minutes beside make signoff
+     - as run 155
+     - as run 155
+     - as run 155
+     - 2 (listed)
+     - 0
+     - as run 155
+     - as run 155
+   * - 159
+     - 3cd6110, clean clone, empty HOME
+     - both
+     - CI (make test) passed, 26.6 minutes, run alone
+     - as run 155
+     - as run 155
+     - as run 155
+     - 2 (listed)
+     - 0
+     - as run 155
+     - as run 155
 
 Records: :doc:`01_first_synthesis`, :doc:`02_first_placement`, :doc:`03_placement_closure`,
 :doc:`04_first_mutants`, :doc:`05_first_route`, :doc:`06_first_full_pass`, :doc:`07_closure`,
