@@ -239,8 +239,9 @@ The offsets named below are listed with their values in the Subiaco-RP interface
                                          nonzero
    Next timer marker                     t >= t_0 + L_eff, where t_0 is the first edge of the
                                          previous epoch, whatever its source
-   ``EPOCH_LEN`` written at or below     t >= w + 4, where w is the edge at which ``bvalid`` rises
-   the count already reached             for the write
+   ``EPOCH_LEN`` written while the       t >= max(e, w + 4), where e is the edge that the two rows
+   timer runs                            above give for the new length, and w is the edge at which
+                                         ``bvalid`` rises for the write
    Deferred epoch marker                 t >= t_s + ``K_DEFER``, where t_s is the first edge of
                                          the swap that ends the busy rebalance
    Swap marker, every ``tin_valid``      t >= t_0 + ``K_SWAP`` + ``REBAL_CYCLES``, where t_0 is the
